@@ -81,6 +81,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"
+max = 35010                        # the 2:1 outline at 66% utilization, fixed at RTL freeze: 264.6 x 132.3 um
+
 # THROUGHPUT
 
 [[goal]]
