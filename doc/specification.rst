@@ -513,9 +513,13 @@ utilization once placed:
 where m is the margin, s_taps = 0.005 is the share of the tap and end cells,
 and g = 1.03 is the growth of the cell area in placement repair. Registers
 count at the size of their scan equivalents, which replace them before
-placement. The floorplan script computes the outline from the synthesized
-netlist, so the outline follows the RTL. It was fixed at RTL freeze with
-these figures (synthesis of run r09, 83,490 cells at 12 merge entries):
+placement. The outline was derived at RTL freeze with these figures
+(synthesis of run r09, 83,490 cells at 12 merge entries) and is fixed from
+then on. The floorplan script sets the core directly and only reports the
+synthesized utilization against it, and the specification's die-area goal
+(35,010 um² at most) holds the block to it. A later netlist that is too dense
+for the outline is shown with the congestion map and the utilization figures
+and listed, and the outline is not grown.
 
 =================  ============================================================  ===========
 term               value                                                         area

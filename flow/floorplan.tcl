@@ -34,27 +34,23 @@ if {[llength $macros] != 22} {
 }
 
 # OUTLINE
-# The die is a 2:1 rectangle with a margin for the pins, and its core holds cells, taps and macros
-# at 66% once placed. Taps and end caps take about half a percent of the core, and the buffers and
-# sizing of placement repair add about 3% to the cell area.
-set utilization 0.66
+# The outline was fixed at RTL freeze and no longer follows the netlist. Cell area is only reported
+# against it, so that a denser netlist shows in the log instead of growing the die.
 set margin 2.16
-set tap_share 0.005
-set repair_growth 1.03
-set core_target [expr {($cell_area * $repair_growth + $macro_area) / ($utilization - $tap_share)}]
-set die_height [expr {(3 * $margin + sqrt($margin * $margin + 2 * $core_target)) / 2.0}]
-set core_rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height / 2.0)) * 2}]
+set core_rows 474
+set core_sites 4820
 set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {2 * $die_height}]
-set core_sites [expr {int(floor(($die_width - 2 * $margin) / $site_width))}]
-set core_width [expr {$core_sites * $site_width}]
 set core_x [expr {($die_width - $core_width) / 2.0}]
 set core_x [expr {round($core_x / $site_width) * $site_width}]
 set core_y $margin
+set core_area [expr {$core_width * $core_height}]
 
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
-    $cell_area $macro_area $die_width $die_height $core_width $core_height]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, core %.2f x %.2f um, synthesized utilization %.1f%%" \
+    $cell_area $macro_area $die_width $die_height $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
