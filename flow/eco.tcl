@@ -59,7 +59,9 @@ repair_design -case_ports -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 2 -max_buffer_percent 30
+# Hold is repaired to 6 ps in both modes so that every end keeps 5 ps at sign-off, whose extraction
+# read the worst end within 1 ps of this stage's figure
+repair_timing -hold -hold_margin 6 -max_buffer_percent 30
 pad_hold_ends
 report_clock_slack $::env(RESULTS_DIR)/eco_repaired_slack.txt
 
@@ -69,7 +71,7 @@ report_clock_slack $::env(RESULTS_DIR)/eco_repaired_slack.txt
 # session, so the reports below are of the shift mode and the final stage times the functional one.
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 report_clock_slack $::env(RESULTS_DIR)/eco_shift_before_slack.txt
-repair_timing -hold -hold_margin 2 -max_buffer_percent 30
+repair_timing -hold -hold_margin 6 -max_buffer_percent 30
 pad_hold_ends
 set_dont_use $hold_cells
 
