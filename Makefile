@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/salatiga_rse.toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 include tools/xcheck.mk
@@ -39,9 +40,12 @@ check-floorplan: $(BUILD)/4_place.odb
 	RESULTS_DIR=$(abspath $(BUILD)) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
+# The own checks run after the sign-off command whatever its verdict, and either failure fails the target
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) checks xcheck bench64 bench-crossings check-floorplan
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks xcheck bench64 bench-crossings check-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
