@@ -6,7 +6,7 @@ import sys
 from collections import defaultdict
 
 COMMAND = re.compile(r"^DRAM sc(\d) cycle (\d+): COMMAND_(\w+) rank (\d+) bank (\d+) row ([0-9a-fA-F]+) col (\d+)")
-WINDOW_START = re.compile(r"^\[(\d+)\] occupancy (reached|stayed below) its limit")
+WINDOW_START = re.compile(r"^\[(\d+)\] window opens")
 WINDOW_END = re.compile(r"^\[(\d+)\] window of (\d+) clk_dfi cycles closed")
 BURST_CYCLES = 4
 

@@ -1556,6 +1556,7 @@ module salatiga_rse_tb;
     logic [31:0] value;
     int limit;
     int start;
+    bit reached;
     real interval[2];
     real worst;
 
@@ -1568,21 +1569,26 @@ module salatiga_rse_tb;
     occupancy_limit = limit;
     workload_on = 1;
     start = cycle;
-    while (!window_open && cycle - start < 12000) begin
+    reached = 0;
+    while (!reached && cycle - start < 12000) begin
       reg_read32(REG_MERGE_STATUS, value);
       if (int'(value[6:0]) >= limit || int'(value[14:8]) >= limit) begin
-        window_open = 1;
-        window_start = cycle;
+        reached = 1;
         $display("[%0d] occupancy reached its limit of %0d (sc0 %0d, sc1 %0d)", cycle, limit, value[6:0],
                  value[14:8]);
       end
     end
-    if (!window_open) begin
-      window_open = 1;
-      window_start = cycle;
-      $display("[%0d] occupancy stayed below its limit of %0d (bench count %0d, %0d); window starts now", cycle,
-               limit, occupancy_max[0], occupancy_max[1]);
-    end
+    if (!reached)
+      $display("[%0d] occupancy stayed below its limit of %0d (bench count %0d, %0d)", cycle, limit,
+               occupancy_max[0], occupancy_max[1]);
+
+    // Refresh pulled in while the buffer filled covers up to four intervals, during which no refresh
+    // would fall in the window. The window therefore opens four intervals later, at the steady rate.
+    start = cycle;
+    while (cycle - start < 4 * timing.t_refi) @(negedge clk_dfi);
+    window_open = 1;
+    window_start = cycle;
+    $display("[%0d] window opens, four refresh intervals after the fill", cycle);
     window_end = window_start + 4 * timing.t_refi;
     while (cycle < window_end) @(negedge clk_dfi);
     workload_on = 0;
