@@ -8,7 +8,7 @@ module salatiga_rse_tb;
   localparam int REG_ACK_LIMIT = 16;             // clk_reg cycles from request to acknowledge
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int WORKLOAD_LIMIT = 50;            // occupancy limit for a drain batch of 16 lines
-  localparam int RESIDENCY_BOUND_LIMIT = 40;     // below this occupancy limit the longest residency is under 256
+  localparam int RESIDENCY_BOUND = 256;          // clk_host cycles from acceptance to the WR
 `ifdef RSE_MERGE_ENTRIES
   localparam int MERGE_ENTRIES = `RSE_MERGE_ENTRIES;
 `else
@@ -179,6 +179,9 @@ module salatiga_rse_tb;
   int failure_kinds[string];
   logic [31:0] random_state;
   timing_t timing;
+  int residency_bound;                           // RESIDENCY_BOUND unless +residency_bound lowers it
+  bit residency_checked;
+  string residency_exemption;
 
   // RESET TRACKING
   int dfi_reset_fall;                            // pin edges, NEVER when not in reset
@@ -215,7 +218,15 @@ module salatiga_rse_tb;
     bit measured;
   } host_write_t;
 
+  typedef struct {
+    logic [31:0] key;
+    int serial;
+    int accept_cycle;
+  } residency_watch_t;
+
   line_state_t lines[logic [31:0]];
+  residency_watch_t residency_watch[$];          // checked writes in order of acceptance
+  bit residency_reported[int];
   host_write_t pending[logic [31:0]][$];
   data_line_t versions[logic [31:0]][$];
   int newest_serial[logic [31:0]];
@@ -241,6 +252,7 @@ module salatiga_rse_tb;
   int first_accept_in_window[2];
   int last_accept_in_window[2];
   real residency_max;
+  real residency_longest;                        // over every landed write, not only the window
   int writes_landed;
   int reads_seen;
 
@@ -454,10 +466,32 @@ module salatiga_rse_tb;
   endfunction
 
   // WRITE CHECK
-  function automatic void residency(input host_write_t w, input int command_cycle);
+  function automatic void residency(input logic [31:0] key, input host_write_t w, input int command_cycle);
     real value;
     value = (command_cycle - w.accept_cycle) / 2.0;
     if (w.measured && value > residency_max) residency_max = value;
+    if (value > residency_longest) residency_longest = value;
+    if (residency_checked && value >= residency_bound && !residency_reported.exists(w.serial)) begin
+      residency_reported[w.serial] = 1;
+      fail($sformatf("write to %s accepted at cycle %0d got its WR at %0d, %0.1f clk_host cycles, bound %0d",
+                     key_text(key), w.accept_cycle, command_cycle, value, residency_bound));
+    end
+  endfunction
+
+  // The oldest checked write still pending fails once it is past the bound by the WR data latency
+  function automatic void check_overdue();
+    residency_watch_t oldest;
+    while (residency_watch.size() != 0) begin
+      oldest = residency_watch[0];
+      if (pending.exists(oldest.key) && pending[oldest.key][0].serial <= oldest.serial) break;
+      void'(residency_watch.pop_front());
+    end
+    if (residency_watch.size() == 0 || residency_reported.exists(oldest.serial)) return;
+    if (cycle - oldest.accept_cycle < 2 * residency_bound + timing.t_wrlat + 4) return;
+    residency_reported[oldest.serial] = 1;
+    fail($sformatf("write to %s accepted at cycle %0d has no WR by cycle %0d, bound %0d clk_host cycles",
+                   key_text(oldest.key), oldest.accept_cycle, oldest.accept_cycle + 2 * residency_bound,
+                   residency_bound));
   endfunction
 
   function automatic void check_uncertain(input logic [31:0] key, input coded_line_t line, input string what);
@@ -567,7 +601,7 @@ module salatiga_rse_tb;
     for (int k = 0; k < matched; k++) begin
       host_write_t w;
       w = pending[key].pop_front();
-      residency(w, e.command_cycle);
+      residency(key, w, e.command_cycle);
       covered_serial[key] = w.serial;
       covered_command[key] = e.command_cycle;
       writes_landed++;
@@ -897,6 +931,7 @@ module salatiga_rse_tb;
       w.serial = write_serial++;
       w.measured = window_open;
       pending[key].push_back(w);
+      if (residency_checked) residency_watch.push_back('{key, w.serial, w.accept_cycle});
       newest_serial[key] = w.serial;
       last_accept[key] = cycle + 1;
       if (window_open && cycle + 1 < window_end) begin
@@ -1205,6 +1240,7 @@ module salatiga_rse_tb;
     check_divided_outputs(phase_host_last === 1'b1, phase_reg_history[0] === 1'b1);
     check_phases();
     check_unknown_outputs();
+    check_overdue();
 
     // Outputs are judged only once the power-up reset has acted
     if (cycle <= 3) begin
@@ -1606,10 +1642,6 @@ module salatiga_rse_tb;
     $display("FIGURE partial_write_cycles %0.3f", worst);
     $display("FIGURE residency_max_cycles %0.1f", residency_max);
     if (worst > 4.0) $display("partial_write_cycles %0.3f misses its target of 4.0", worst);
-    // The residency bound is derived for occupancy limits under 40, so larger buffers only report a miss
-    if (residency_max >= 256.0 && limit < RESIDENCY_BOUND_LIMIT)
-      fail($sformatf("residency_max_cycles %0.1f at occupancy limit %0d, the bound is under 256", residency_max, limit));
-    else if (residency_max >= 256.0) $display("residency_max_cycles %0.1f misses its target of 256", residency_max);
   endtask
 
   // Full and partial writes, coalescing, probes
@@ -2643,6 +2675,19 @@ module salatiga_rse_tb;
     check_status_clean("resets");
   endtask
 
+  // RESIDENCY CHECK
+  // The bound holds for steady host writes. Runs whose traffic it cannot cover are named here.
+  function automatic void choose_residency_check();
+    residency_checked = 1;
+    residency_exemption = "";
+    case (test_name)
+      "refresh": residency_exemption = "offers with deadline 1 take every slot and starve the engine by design";
+      "resets": residency_exemption = "resets in mid-traffic drop or poison accepted writes and restart the drain";
+      default: ;
+    endcase
+    if (residency_exemption != "") residency_checked = 0;
+  endfunction
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2670,6 +2715,8 @@ module salatiga_rse_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    residency_bound = RESIDENCY_BOUND;
+    void'($value$plusargs("residency_bound=%d", residency_bound));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     random_state = 32'hC0FFEE11 ^ (seed * 32'h01000193);
@@ -2717,7 +2764,9 @@ module salatiga_rse_tb;
     window_start = 0;
     window_end = 0;
     residency_max = 0;
+    residency_longest = 0;
     writes_landed = 0;
+    choose_residency_check();
     reads_seen = 0;
     host_current_valid = 0;
     host_current_taken = 0;
@@ -2807,8 +2856,16 @@ module salatiga_rse_tb;
     checks_armed = 1;
     wait_ready("power-up reset");
 
+    // The phase outputs follow the power-up state of the divider until the reset clears it, so the edge
+    // count that times host traffic starts here. Counted from power-up, it moved the schedule by a cycle.
+    host_edges = 0;
+
     run_test();
 
+    if (residency_checked)
+      $display("residency: longest %0.1f clk_host cycles over %0d writes, checked against %0d", residency_longest,
+               writes_landed, residency_bound);
+    else $display("residency: longest %0.1f clk_host cycles, not checked: %s", residency_longest, residency_exemption);
     if (u_dram0.error_count + u_dram1.error_count != 0) failures += u_dram0.error_count + u_dram1.error_count;
     $display("[%0d] %s: %0d host accepts, %0d writes landed, %0d engine reads, grants %0d/%0d of %0d/%0d offers",
              cycle, test_name, host_accepts, writes_landed, reads_seen, grants[0], grants[1], offers_made[0],
