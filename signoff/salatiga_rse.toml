@@ -53,3 +53,11 @@ reason = "asynchronous reset pins, each synchronized in its own domain"
 what = "unread_input"
 names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]", "host_req_addr[38]", "host_req_addr[39]"]
 reason = "the byte offset within a 64-byte line and the two address bits above the DRAM address map are not decoded"
+
+# BENCH
+
+[[extra_bench]]
+top = "salatiga_rse_tb"
+files = ["tb/rse_ref_pkg.sv", "tb/rse_dram_model.sv", "tb/salatiga_rse_tb.sv"]
+plusargs = ["+test=workload +seed=2", "+test=workload +seed=3"]
+timescale = "1ns/1ps"
