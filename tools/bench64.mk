@@ -4,6 +4,7 @@ BENCH64_DIR = build/bench64
 BENCH64_FILES = $(filter-out rtl/salatiga_rse.sv,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 BENCH64_BENCH = tb/rse_ref_pkg.sv tb/rse_dram_model.sv tb/salatiga_rse_tb.sv
 BENCH64_MODELS = models/fakeregfile_64x64.v models/fakeram7_256x32.v models/fakeram_256x64.v
+BENCH64_WORKLOAD_SEEDS = 1 2 3
 
 .PHONY: bench64
 
@@ -42,9 +43,11 @@ $(BENCH64_DIR)/obj/Vsalatiga_rse_tb: $(BENCH64_DIR)/salatiga_rse.sv $(BENCH64_DI
 	  $(BENCH64_FILES) $(BENCH64_DIR)/salatiga_rse.sv $(BENCH64_MODELS) $(BENCH64_BENCH) $(BENCH64_DIR)/cells.sv \
 	  > $(BENCH64_DIR)/build.log 2>&1 || (tail -20 $(BENCH64_DIR)/build.log; exit 1)
 
+# Every run is judged, and the target fails after the last one if any run failed
 bench64: $(BENCH64_DIR)/obj/Vsalatiga_rse_tb
-	$< +test=full +seed=6 +period_ns=0.909 > $(BENCH64_DIR)/full.log 2>&1; tail -3 $(BENCH64_DIR)/full.log
-	test "$$(tail -n 1 $(BENCH64_DIR)/full.log)" = "BENCH PASS" || \
-	  (grep -v -e '^- ' $(BENCH64_DIR)/full.log | tail -n 1 | grep -qx 'BENCH PASS')
-	$< +test=workload +seed=1 +period_ns=0.909 > $(BENCH64_DIR)/workload.log 2>&1; grep -e '^FIGURE' $(BENCH64_DIR)/workload.log
-	test "$$(grep -v -e '^- ' $(BENCH64_DIR)/workload.log | tail -n 1)" = "BENCH PASS"
+	@status=0; for run in full:6 $(addprefix workload:,$(BENCH64_WORKLOAD_SEEDS)); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(BENCH64_DIR)/$${test}_$$seed.log; \
+	  $< +test=$$test +seed=$$seed +period_ns=0.909 > $$log 2>&1; \
+	  echo "$$test seed $$seed: $$(grep -e '^BENCH' $$log | tail -n 1), $$(grep -e '^FIGURE' $$log | tr '\n' ' ')$$(grep -e '^residency:' $$log)"; \
+	  test "$$(grep -v -e '^- ' $$log | tail -n 1)" = "BENCH PASS" || { grep -m 3 -e '^FAIL' $$log; status=1; }; \
+	done; exit $$status
