@@ -11,6 +11,8 @@ include tools/scan.mk
 include model/model.mk
 include tools/bench64.mk
 include scripts/bench_crossings.mk
+include scripts/edge_sim.mk
+include tools/edge_sim.mk
 
 .PHONY: all ci bench early layout-check check-route check-floorplan signoff views clean
 
