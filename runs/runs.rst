@@ -173,3 +173,58 @@ adjusted capacity; area is standard-cell area in um2.
      - not read
      - not read
      - `mutant tests <r14_mutant_tests.rst>`_
+   * - r15
+     - d8d1c88
+     - page-policy trial on the bench at 12 and 64 entries, placement
+     - +40.1 (placement)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 91,059 synthesized
+     - not read
+     - `page policy <r15_page_policy.rst>`_
+   * - r16
+     - 7ad070d
+     - drain trial on the bench at 12 and 64 entries, synthesis
+     - +1 (estimate)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 85,386 synthesized
+     - not read
+     - `drain <r16_drain.rst>`_
+   * - r17
+     - 7ad070d
+     - residency trial on the bench at 12 and 64 entries
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `residency <r17_residency.rst>`_
+   * - r18
+     - 546104f
+     - residency check of every write, bench and power-up states
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `residency check <r18_residency_check.rst>`_
+   * - r19
+     - 5044a7e
+     - timed simulation of the divided edges on the routed layout at SS and FF
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - `divided edges <r19_divided_edges.rst>`_
