@@ -167,3 +167,18 @@ Later changes
      - medium
      - The clk_dfi domain leaves reset on the fourth edge after the clear where the divider reaches 3, after three clk_reg edges.
      - four-state reset check (``make xcheck``)
+   * - C4
+     - The workload window opened as soon as occupancy reached its limit. Refresh pulled in while the buffer filled covered the next four intervals, so at 64 entries no refresh fell in the window, and at 12 entries all of them fell in its first 300 cycles. The throughput and residency figures did not include refresh at its steady rate.
+     - medium
+     - The window opens four refresh intervals after the buffer first reaches its limit and lasts four more.
+     - bench: sustained workload; command trace of the window
+   * - C5
+     - The bench counted ``phase_host`` pulses while the power-up reset was still held, and the divider runs from its power-up state until the release clears it. The bench's traffic therefore shifted by one clk_host cycle between power-up states, and the residency of one gate-level start was 278 instead of 249.
+     - medium
+     - The bench counts clk_host cycles from the end of the power-up reset. No register of the block moved the schedule (run record of the residency check).
+     - bench and gate-level workload from four power-up states
+   * - C6
+     - Every host write waits less than 256 clk_host cycles only in the workload's window was checked. Writes in the first fill and in the writes, RMW error, scrub and full runs waited up to 790 cycles.
+     - high
+     - The bench checks every host write of every run whose traffic the bound covers, and fails on the first that waits 256 cycles.
+     - bench: every run except refresh and resets
