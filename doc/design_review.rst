@@ -178,7 +178,7 @@ Later changes
      - The bench counts clk_host cycles from the end of the power-up reset. No register of the block moved the schedule (run record of the residency check).
      - bench and gate-level workload from four power-up states
    * - C6
-     - Every host write waits less than 256 clk_host cycles only in the workload's window was checked. Writes in the first fill and in the writes, RMW error, scrub and full runs waited up to 790 cycles.
+     - Residency was checked only as the longest figure inside the workload's window. Writes in the first fill and in the writes, RMW error, scrub and full runs waited up to 790 cycles.
      - high
      - The bench checks every host write of every run whose traffic the bound covers, and fails on the first that waits 256 cycles.
      - bench: every run except refresh and resets
