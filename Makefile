@@ -39,7 +39,7 @@ check-floorplan: $(BUILD)/4_place.odb
 	RESULTS_DIR=$(abspath $(BUILD)) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
-signoff: gds
+signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) checks xcheck bench64 bench-crossings check-floorplan
 

@@ -57,4 +57,9 @@ check-bad-inputs: $(BUILD)/4_place.def
 	    echo "check_route passed a router marker and negative slack"; exit 1; fi
 	grep -q 'check_route FAIL: 1 router DRC markers' $(CHECK_DIR)/bad_route.log
 	grep -q 'check_route FAIL: clk_dfi setup slack -12.5 ps' $(CHECK_DIR)/bad_route.log
-	@echo "check-bad-inputs: both checks fail on their bad cases"
+	python3 tests/cases/drop_supply_layer.py views/$(DESIGN).lef $(CHECK_DIR)/no_m8.lef
+	@if LEF=$(abspath $(CHECK_DIR)/no_m8.lef) DEF=$(abspath $(BUILD)/4_place.def) \
+	    openroad -no_splash -exit scripts/check_abstract.tcl > $(CHECK_DIR)/bad_abstract.log 2>&1; then \
+	    echo "check_abstract passed an abstract without M8 supply pins"; exit 1; fi
+	grep -q '^check_abstract FAIL: VDD has no pin on M8' $(CHECK_DIR)/bad_abstract.log
+	@echo "check-bad-inputs: all three checks fail on their bad cases"

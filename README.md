@@ -83,7 +83,8 @@ The sign-off command `signoff` is needed as installed on the machine.
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/salatiga_rse/` |
 | `make xcheck` | four-state simulation: every control output known after the minimum resets |
 | `make model` | the two Murphi models (outside CI) |
-| `make gds`, `make views` | the routed layout and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/salatiga_rse/` |
+| `make gds`, `make views` | the routed layout and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, crossing report) in `build/salatiga_rse/views/` |
+| `make update-views` | `make views`, then the text views and the manifest of the others copied into `views/`, where the sign-off run compares them with the built ones |
 | `make signoff` | the whole sign-off run, then the own checks (`make checks`: equivalence, scan flush, clock and crossing reports) |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
