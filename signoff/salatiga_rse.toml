@@ -53,3 +53,26 @@ reason = "asynchronous reset pins, each synchronized in its own domain"
 what = "unread_input"
 names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]", "host_req_addr[38]", "host_req_addr[39]"]
 reason = "the byte offset within a 64-byte line and the two address bits above the DRAM address map are not decoded"
+
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "views/salatiga_rse.lef"
+built = "build/salatiga_rse/views/salatiga_rse.lef"
+
+[[rebuilt]]
+committed = "views/salatiga_rse_*.lib"
+built = "build/salatiga_rse/views/salatiga_rse_*.lib"
+
+[[rebuilt]]
+committed = "views/salatiga_rse_*.sdc"
+built = "build/salatiga_rse/views/salatiga_rse_*.sdc"
+
+[[rebuilt]]
+committed = "views/salatiga_rse_crossings.rpt"
+built = "build/salatiga_rse/views/salatiga_rse_crossings.rpt"
+
+# The netlist, SPEF and GDS are not committed, and are compared through their sizes and hashes
+[[rebuilt]]
+committed = "views/manifest.txt"
+built = "build/salatiga_rse/views/manifest.txt"
