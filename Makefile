@@ -43,7 +43,7 @@ check-floorplan: $(BUILD)/4_place.odb
 
 # SIGN-OFF
 # The own checks run after the sign-off command whatever its verdict, and either failure fails the target
-signoff: gds
+signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks xcheck bench64 bench-crossings check-floorplan || status=1; \

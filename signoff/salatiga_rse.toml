@@ -61,3 +61,26 @@ top = "salatiga_rse_tb"
 files = ["tb/rse_ref_pkg.sv", "tb/rse_dram_model.sv", "tb/salatiga_rse_tb.sv"]
 plusargs = ["+test=workload +seed=2", "+test=workload +seed=3"]
 timescale = "1ns/1ps"
+
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "views/salatiga_rse.lef"
+built = "build/salatiga_rse/views/salatiga_rse.lef"
+
+[[rebuilt]]
+committed = "views/salatiga_rse_*.lib"
+built = "build/salatiga_rse/views/salatiga_rse_*.lib"
+
+[[rebuilt]]
+committed = "views/salatiga_rse_*.sdc"
+built = "build/salatiga_rse/views/salatiga_rse_*.sdc"
+
+[[rebuilt]]
+committed = "views/salatiga_rse_crossings.rpt"
+built = "build/salatiga_rse/views/salatiga_rse_crossings.rpt"
+
+# The netlist, SPEF and GDS are not committed, and are compared through their sizes and hashes
+[[rebuilt]]
+committed = "views/manifest.txt"
+built = "build/salatiga_rse/views/manifest.txt"
