@@ -10,7 +10,7 @@ include tools/tools.mk
 STAGE_ENV = RESULTS_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(BUILD)/synth.v) SDC_FILE=$(abspath $(SDC_FUNC)) \
     SHIFT_SDC_FILE=$(abspath sdc/$(DESIGN)_shift.sdc)
 
-.PHONY: synth floorplan pdn place cts route eco final gds views timing image layout-image flow-clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final gds views timing images run-images flow-clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -21,8 +21,6 @@ route: $(BUILD)/6_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
-image: $(BUILD)/place.png
-layout-image: $(BUILD)/final.png
 
 # INPUT HASHES
 # A stage reruns when the content of its inputs changes, not their time stamps
@@ -112,11 +110,25 @@ $(BUILD)/4_place_%_slack.txt: $(BUILD)/4_place.odb sdc/$(DESIGN)_%.sdc flow/timi
 	    $(PNR) flow/timing.tcl > $(BUILD)/timing_$*.log 2>&1 || (tail -20 $(BUILD)/timing_$*.log; exit 1)
 
 # PICTURES
-$(BUILD)/place.png: $(BUILD)/4_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(abspath $(BUILD)) openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1 || (tail -20 $(BUILD)/image.log; exit 1)
+# Placement, routed block, one clock tree per domain and global-route congestion, from the layout
+# of $(BUILD). RUN names the committed copies in runs/, written as eight-bit PNG.
+IMAGE_DIR := $(BUILD)/images
+FINAL_IMAGES := $(foreach name,routed clock_clk_dfi clock_clk_host clock_clk_reg congestion,$(IMAGE_DIR)/$(name).png)
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(abspath $(BUILD)) IMAGE_DIR=$(abspath $(IMAGE_DIR)) \
+    SDC_FILE=$(abspath $(SDC_FUNC)) taskset -c $(CPUS) openroad -threads $(THREADS) -no_splash -gui -exit flow/image.tcl
+RUN ?= r09
 
-$(BUILD)/final.png: $(BUILD)/final.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(abspath $(BUILD)) IMAGE_STAGE=final openroad -no_splash -exit flow/image.tcl > $(BUILD)/final_image.log 2>&1 || (tail -20 $(BUILD)/final_image.log; exit 1)
+images: $(IMAGE_DIR)/place.png $(FINAL_IMAGES)
+
+$(IMAGE_DIR)/place.png: $(BUILD)/4_place.def flow/image.tcl scripts/read_layout.tcl
+	IMAGE_STAGE=place $(IMAGE_RUN) > $(BUILD)/image_place.log 2>&1 || (tail -20 $(BUILD)/image_place.log; exit 1)
+
+$(FINAL_IMAGES) &: $(BUILD)/final.def flow/image.tcl scripts/read_layout.tcl
+	IMAGE_STAGE=final $(IMAGE_RUN) > $(BUILD)/image_final.log 2>&1 || (tail -20 $(BUILD)/image_final.log; exit 1)
+
+run-images: images
+	for name in place routed clock_clk_dfi clock_clk_host clock_clk_reg congestion; do \
+	    taskset -c $(CPUS) klayout -zz -rd source=$(IMAGE_DIR)/$$name.png -rd target=runs/$(RUN)_$$name.png -r scripts/palette_png.py || exit 1; done
 
 flow-clean:
 	rm -rf $(BUILD)
