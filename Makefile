@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 4
 include flow/flow.mk
 include tools/xcheck.mk
 include scripts/checks.mk
+include scripts/layout_report.mk
 include tools/equiv.mk
 include tools/scan.mk
 include model/model.mk
