@@ -7,6 +7,7 @@ SIGNOFF_FLAGS ?=
 include flow/flow.mk
 include tools/xcheck.mk
 include scripts/checks.mk
+include scripts/layout_report.mk
 include tools/equiv.mk
 include tools/scan.mk
 include model/model.mk
