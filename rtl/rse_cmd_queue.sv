@@ -28,6 +28,8 @@ module rse_cmd_queue
   input  logic rd_full,
 
   output slot_cmd_t pick,                      // engine candidate for the next slot
+  output logic [1:0] rank_waiting,             // per rank, a request is queued
+  output logic [63:0] bank_wanted,             // queued request or write due after its read
   output logic [4:0] occupancy
 );
 
@@ -186,6 +188,53 @@ module rse_cmd_queue
       occupancy <= '0;
     end else begin
       occupancy <= occupancy + 5'(arrive) - 5'(grant_engine_cas);
+    end
+  end
+
+  // BANKS IN USE
+  // A line's WR is queued only once its read data has come back, so the bank
+  // is marked from the RMW read until the WR or any precharge of the bank.
+  logic [1:0] waiting_next;
+  logic [63:0] queued;
+  logic [63:0] write_due;
+
+  always_comb begin
+    waiting_next = '0;
+    queued = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (valid[i]) begin
+        waiting_next[entry[i].rank] = 1'b1;
+        queued[{entry[i].rank, entry[i].bank}] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 64; b++) begin : g_write_due
+    logic engine_here;
+    logic [1:0] state;
+
+    assign engine_here = grant.valid & (grant.source == SOURCE_ENGINE)
+                       & ({grant.request.rank, grant.request.bank} == 6'(b));
+    assign state = snoop(grant, 2'b11, 1'(b / 32), 5'(b % 32), '0);
+
+    always_ff @(posedge clk_dfi) begin
+      if (rst_dfi | host_rst_dfi) begin
+        write_due[b] <= 1'b0;
+      end else if (engine_here & (grant.cmd == CMD_RD) & (grant.request.kind == LREQ_RMW_RD)) begin
+        write_due[b] <= 1'b1;
+      end else if ((engine_here & (grant.cmd == CMD_WR)) | ~state[1]) begin
+        write_due[b] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_dfi) begin
+    if (rst_dfi | host_rst_dfi) begin
+      rank_waiting <= '0;
+      bank_wanted <= '0;
+    end else begin
+      rank_waiting <= waiting_next;
+      bank_wanted <= queued | write_due;
     end
   end
 

@@ -99,6 +99,8 @@ module rse_dfi_channel
   logic [15:0] rd_window;
   logic [1:0] refresh_window;
   logic [1:0] refresh_hold;
+  logic [1:0] rank_waiting;
+  logic [63:0] bank_wanted;
   logic rd_full;
   logic rddata_en_next;
   logic wrdata_en_next;
@@ -135,6 +137,8 @@ module rse_dfi_channel
     .act_ok(act_ok),
     .pre_ok(pre_ok),
     .refresh_window(refresh_window),
+    .rank_waiting(rank_waiting),
+    .bank_wanted(bank_wanted),
     .request(refresh_request),
     .hold(refresh_hold),
     .postponed(postponed)
@@ -161,6 +165,8 @@ module rse_dfi_channel
     .hold(refresh_hold),
     .rd_full(rd_full),
     .pick(pick),
+    .rank_waiting(rank_waiting),
+    .bank_wanted(bank_wanted),
     .occupancy(occupancy)
   );
 

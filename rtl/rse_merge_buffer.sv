@@ -57,7 +57,8 @@ module rse_merge_buffer
 
   localparam int N = MERGE_ENTRIES;
   localparam int IW = ENTRY_BITS;
-  localparam int BATCH_LENGTH = 4;
+  localparam int BATCH_LENGTH = 16;
+  localparam int PAD = 2 ** $clog2(N);
 
   // SELECTION HELPERS
   function automatic logic [N-1:0] lowest_set(input logic [N-1:0] v);
@@ -93,6 +94,31 @@ module rse_merge_buffer
     return (index == IW'(N - 1)) ? '0 : index + 1'b1;
   endfunction
 
+  // Oldest set entry by a tree of age compares; ties go to the lower index
+  function automatic logic [IW-1:0] oldest(input logic [N-1:0] v, input logic [N-1:0][7:0] ages);
+    logic [PAD-1:0] node_valid;
+    logic [PAD-1:0][7:0] node_age;
+    logic [PAD-1:0][IW-1:0] node_index;
+    logic left;
+    node_valid = '0;
+    node_age = '0;
+    node_index = '0;
+    for (int i = 0; i < N; i++) begin
+      node_valid[i] = v[i];
+      node_age[i] = ages[i];
+      node_index[i] = IW'(i);
+    end
+    for (int width = PAD; width > 1; width = width / 2) begin
+      for (int k = 0; k < width / 2; k++) begin
+        left = node_valid[2*k] & (~node_valid[2*k+1] | (node_age[2*k] >= node_age[2*k+1]));
+        node_valid[k] = node_valid[2*k] | node_valid[2*k+1];
+        node_age[k] = left ? node_age[2*k] : node_age[2*k+1];
+        node_index[k] = left ? node_index[2*k] : node_index[2*k+1];
+      end
+    end
+    return node_index[0];
+  endfunction
+
   // ENTRY VECTORS
   logic [N-1:0] ent_free;
   logic [N-1:0] ent_open;
@@ -106,6 +132,8 @@ module rse_merge_buffer
   logic [N-1:0] host_match;
   logic [N-1:0] scrub_match;
   logic [30:0] ent_tag [N];
+  logic [N-1:0][7:0] ent_age;
+  logic at_limit;
   logic [7:0] ent_poison [N];
 
   logic [N-1:0] ent_alloc;
@@ -496,6 +524,7 @@ module rse_merge_buffer
       .free_valid(stage_valid),
       .free_index(stage_entry),
       .urgent_age(urgent_age),
+      .hold_off(at_limit),
       .is_free(ent_free[i]),
       .is_open(ent_open[i]),
       .is_complete(ent_complete[i]),
@@ -504,6 +533,7 @@ module rse_merge_buffer
       .urgent(ent_urgent[i]),
       .aged(ent_aged[i]),
       .drain_ready(ent_drain_ready[i]),
+      .age(ent_age[i]),
       .cancel(ent_cancel[i]),
       .tag(ent_tag[i]),
       .poison(ent_poison[i])
@@ -552,6 +582,14 @@ module rse_merge_buffer
   assign committed = 8'(occupancy) + 8'(inflight_writes);
   assign accept_ok = (committed < limit);
 
+  always_ff @(posedge clk_host) begin
+    if (rst_host) begin
+      at_limit <= 1'b0;
+    end else begin
+      at_limit <= (committed + 8'd1) >= limit;
+    end
+  end
+
   // SCRUB CLAIM
   logic scrub_conflict;
   logic scrub_room;
@@ -572,18 +610,18 @@ module rse_merge_buffer
 
   // DRAIN PICK
   logic batch_rank;
-  logic [1:0] batch_count;
+  logic [3:0] batch_count;
   logic [2:0] last_group;
-  logic [IW-1:0] drain_ptr;
   logic [N-1:0] candidate;
   logic [N-1:0] in_batch;
   logic [N-1:0] other_group;
   logic [N-1:0] class_urgent;
   logic [N-1:0] class_aged;
+  logic [N-1:0] reserving;
+  logic [N-1:0] bank_busy;
   logic [N-1:0] class_interleave;
   logic [N-1:0] class_rank;
   logic [N-1:0] pick_set;
-  logic [N-1:0] pick;
   logic issue;
 
   // Line layout {rank[30], bank group[29:27], bank[26:25], row[24:7], col[6:0]}
@@ -592,10 +630,27 @@ module rse_merge_buffer
     assign other_group[i] = (ent_tag[i][29:27] != last_group);
   end
 
-  assign candidate = ent_drain_ready & ~sel_mask;
+  // A line holds its bank from its request to its stage read, and no open entry
+  // for another row of that bank drains until then. Another row opened between a
+  // line's RMW read and its WR would make the WR open the row again. Scrub reads
+  // do not hold the bank, because the patrol claims one line after another and
+  // would keep host lines of the bank waiting without limit.
+  assign reserving = (~ent_free & ~ent_open & ~ent_scrub) | sel_mask;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      bank_busy[i] = 1'b0;
+      for (int j = 0; j < N; j++) begin
+        if (j != i && reserving[j] && ent_tag[j][30:25] == ent_tag[i][30:25]
+            && ent_tag[j][24:7] != ent_tag[i][24:7]) bank_busy[i] = 1'b1;
+      end
+    end
+  end
+
+  assign candidate = ent_drain_ready & ~sel_mask & ~(ent_open & bank_busy);
   assign class_urgent = candidate & ent_urgent;
-  // Entries past 128 cycles are taken in rotation order ahead of the batch
-  // preference, which keeps the drain close to allocation order under load.
+  // Entries past 128 cycles go oldest first ahead of the batch preference,
+  // which keeps the drain close to allocation order under load.
   assign class_aged = candidate & ent_aged;
   assign class_interleave = candidate & in_batch & other_group;
   assign class_rank = candidate & in_batch;
@@ -614,8 +669,6 @@ module rse_merge_buffer
     end
   end
 
-  assign pick = first_from(pick_set, drain_ptr);
-
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
       sel_valid <= 1'b0;
@@ -626,7 +679,7 @@ module rse_merge_buffer
 
   always_ff @(posedge clk_host) begin
     if (!sel_valid || issue) begin
-      sel_entry <= encode(pick);
+      sel_entry <= oldest(pick_set, ent_age);
     end
   end
 
@@ -677,21 +730,19 @@ module rse_merge_buffer
   // BATCH ORDER
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
-      drain_ptr <= '0;
       batch_rank <= 1'b0;
       batch_count <= '0;
       last_group <= '0;
     end else if (issue) begin
-      drain_ptr <= next_index(sel_entry);
       last_group <= sel_tag[29:27];
       if (sel_tag[30] != batch_rank) begin
         batch_rank <= sel_tag[30];
-        batch_count <= 2'd1;
-      end else if (batch_count == 2'(BATCH_LENGTH - 1)) begin
+        batch_count <= 4'd1;
+      end else if (batch_count == 4'(BATCH_LENGTH - 1)) begin
         batch_rank <= ~batch_rank;
         batch_count <= '0;
       end else begin
-        batch_count <= batch_count + 2'd1;
+        batch_count <= batch_count + 4'd1;
       end
     end
   end

@@ -33,6 +33,7 @@ module rse_merge_entry #(
   input  logic free_valid,
   input  logic [5:0] free_index,
   input  logic [7:0] urgent_age,
+  input  logic hold_off,                       // buffer at its occupancy limit
 
   // STATUS
   output logic is_free,
@@ -43,6 +44,7 @@ module rse_merge_entry #(
   output logic urgent,
   output logic aged,
   output logic drain_ready,
+  output logic [7:0] age,
   output logic cancel,
   output logic [30:0] tag,
   output logic [7:0] poison
@@ -61,7 +63,6 @@ module rse_merge_entry #(
   logic load;
   logic blocked;
   logic [5:0] blocker;
-  logic [7:0] age;
   logic gclk;
 
   assign load = alloc | claim;
@@ -146,8 +147,9 @@ module rse_merge_entry #(
   assign urgent = (age >= urgent_age);
   assign aged = age[7];
 
-  // Partial lines wait HOLD_AGE cycles so that writes to one line can merge
-  assign drain_ready = (is_open & ~blocked & (full | urgent | (age >= 8'(HOLD_AGE)))) | is_complete;
+  // Partial lines wait HOLD_AGE cycles so that writes to one line can merge. No write
+  // is accepted while the buffer is at its limit, so the hold is dropped then.
+  assign drain_ready = (is_open & ~blocked & (full | urgent | hold_off | (age >= 8'(HOLD_AGE)))) | is_complete;
 
   // COMPARE
   assign host_match = (tag == host_line);

@@ -11,6 +11,8 @@ module rse_refresh
   input  logic [63:0] act_ok,
   input  logic [63:0] pre_ok,
   input  logic [1:0] refresh_window,
+  input  logic [1:0] rank_waiting,             // per rank, engine requests queued
+  input  logic [63:0] bank_wanted,
   output slot_cmd_t request,                   // refresh or precharge for the next slot
   output logic [1:0] hold,                     // per rank, urgent: other commands held
   output logic [1:0][3:0] postponed            // signed, positive when postponed
@@ -35,16 +37,22 @@ module rse_refresh
     logic [31:0] rank_open;
     logic [31:0] rank_act_ok;
     logic [31:0] rank_pre_ok;
+    logic [31:0] rank_wanted;
+    logic [7:0] group_wanted;
+    logic banks_free;
     logic [7:0] group_open;
     logic [7:0] group_act_ok;
     logic [7:0] group_pre_ok;
     logic ref_ready;
     logic pre_ready;
     logic busy;
+    logic spent;
+    logic allowed;
 
     assign rank_open = bank_open[32*r+:32];
     assign rank_act_ok = act_ok[32*r+:32];
     assign rank_pre_ok = pre_ok[32*r+:32];
+    assign rank_wanted = bank_wanted[32*r+:32];
 
     // INTERVAL
     assign tick = timing.refresh_enable & (interval == timing.trefi - 16'd1);
@@ -93,25 +101,48 @@ module rse_refresh
       assign group_open[g] = rank_open[4*g+index[r]];
       assign group_act_ok[g] = rank_act_ok[4*g+index[r]];
       assign group_pre_ok[g] = rank_pre_ok[4*g+index[r]];
+      assign group_wanted[g] = rank_wanted[4*g+index[r]];
     end
 
     always_comb begin
       if (timing.same_bank) begin
         ref_ready = (&group_act_ok) & refresh_window[r];
         pre_ready = (&(~group_open | group_pre_ok)) & (|group_open);
+        banks_free = ~|group_wanted;
       end else begin
         ref_ready = (&rank_act_ok) & refresh_window[r];
         pre_ready = (&(~rank_open | rank_pre_ok)) & (|rank_open);
+        banks_free = ~|rank_wanted;
       end
     end
+
+    // SHARE WITH THE ENGINE
+    // Every REFsb keeps the rank's ACTs back for tREFSBRD and its banks for
+    // tRFCsb, and its precharge closes rows that lines still need. Refreshes
+    // are pulled in only while the rank has no queued request, an owed one
+    // takes one set between engine CAS commands of the rank, and neither
+    // touches a bank that a queued line or a due WR needs. Urgent ones go
+    // at once.
+    always_ff @(posedge clk_dfi) begin
+      if (rst_dfi | ~rank_waiting[r]) begin
+        spent <= 1'b0;
+      end else if (grant.valid & (grant.source == SOURCE_ENGINE) & is_cas(grant.cmd)
+                   & (grant.request.rank == 1'(r))) begin
+        spent <= 1'b0;
+      end else if (done) begin
+        spent <= 1'b1;
+      end
+    end
+
+    assign allowed = urgent | (owed ? ~spent : ~rank_waiting[r]);
 
     // A refresh that is owed closes rows in empty slots, and only an urgent
     // one holds the rank, so postponement is spent before the traffic waits.
     // Ready bits do not show the command on the bus yet, and the request on
     // the arbiter may be granted now, so neither leaves room for another.
     assign busy = request.valid | (grant.valid & (grant.request.rank == 1'(r)));
-    assign candidate[r] = timing.refresh_enable & ~busy & (credit > PULL_LIMIT)
-                        & (ref_ready | ((urgent | owed) & pre_ready));
+    assign candidate[r] = timing.refresh_enable & ~busy & allowed & (urgent | banks_free)
+                        & (credit > PULL_LIMIT) & (ref_ready | ((urgent | owed) & pre_ready));
     assign candidate_urgent[r] = urgent;
 
     always_comb begin
