@@ -166,4 +166,5 @@ Open
 * At 64 entries residency fails throughout. The workload holds the occupancy
   limit of 50 at an interval near 4.9, so the mean residency alone is close to
   250 cycles.
-* The four-state check, the mutants and gate-level simulation were not run.
+* The four-state check passes (18 control outputs known for 5000 clk_dfi
+  cycles after reset). Gate-level simulation was not run.
