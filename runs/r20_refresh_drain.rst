@@ -167,4 +167,6 @@ Open
   limit of 50 at an interval near 4.9, so the mean residency alone is close to
   250 cycles.
 * The four-state check passes (18 control outputs known for 5000 clk_dfi
-  cycles after reset). Gate-level simulation was not run.
+  cycles after reset). The mutant check cannot judge the benches while
+  workload seed 1 fails without a mutant, and gate-level simulation was not
+  run.
