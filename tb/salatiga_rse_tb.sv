@@ -1547,13 +1547,15 @@ module salatiga_rse_tb;
     marks[sc][region] = {valid, 4'(device)};
   endtask
 
-  task automatic check_log(input string what);
+  // With newest above 0, only that many of the latest records are read back
+  task automatic check_log(input string what, input int newest = 0);
     logic [31:0] head;
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] count;
     int total;
     int held;
+    int first;
     int index;
     logic [63:0] record;
     logic [63:0] mask;
@@ -1564,7 +1566,8 @@ module salatiga_rse_tb;
       if (head[7:0] != 8'(total % 256) || head[16:8] != 9'(held))
         fail($sformatf("%s: sc%0d LOG_HEAD next %0d held %0d, expected %0d and %0d", what, sc, head[7:0],
                        head[16:8], total % 256, held));
-      for (int n = total - held; n < total; n++) begin
+      first = (newest > 0 && newest < held) ? total - newest : total - held;
+      for (int n = first; n < total; n++) begin
         index = n % 256;
         reg_write32(REG_LOG_INDEX, {23'd0, 1'(sc), 8'(index)});
         reg_read32(REG_LOG_DATA_LO, low);
@@ -1964,6 +1967,48 @@ module salatiga_rse_tb;
     scrub_chase.delete();
   endtask
 
+  // Auto-mark from scrub lines of one region at the shortest interval
+  task automatic test_scrub_marks();
+    logic [31:0] value;
+    int records[2];
+
+    // Lines of one row return about three clk_host cycles apart, so the first two corrected lines
+    // of a cleared region meet in the return path. The later one must decode with the first mark.
+    records[0] = expected_log[0].size();
+    records[1] = expected_log[1].size();
+    auto_mark = 1;
+    u_dram0.set_first_read_errors(100);
+    u_dram1.set_first_read_errors(100);
+    for (int pass = 0; pass < 4; pass++) begin
+      write_mark(0, 8'd0, 0, 0);
+      write_mark(1, 8'd0, 0, 0);
+      reg_write32(REG_SCRUB_CTRL, {24'd1, 8'h03});
+      wait_host_edges(60);
+
+      // Auto-mark stays on until the last return, as the bench judges every return with it
+      reg_write32(REG_SCRUB_CTRL, {24'd1, 8'h02});
+      wait_host_edges(100);
+      drain();
+      for (int sc = 0; sc < 2; sc++) begin
+        reg_write32(REG_MARK_INDEX, {23'd0, 1'(sc), 8'd0});
+        reg_read32(REG_MARK_DATA, value);
+        if ({value[31], value[3:0]} != marks[sc][0])
+          fail($sformatf("scrub_marks: pass %0d sc%0d region 0 mark %b, expected %b", pass, sc,
+                         {value[31], value[3:0]}, marks[sc][0]));
+      end
+    end
+    reg_write32(REG_SCRUB_CTRL, 32'h0);
+    auto_mark = 0;
+    u_dram0.set_first_read_errors(0);
+    u_dram1.set_first_read_errors(0);
+    write_mark(0, 8'd0, 0, 0);
+    write_mark(1, 8'd0, 0, 0);
+    check_dram("scrub_marks");
+    records[0] = expected_log[0].size() - records[0];
+    records[1] = expected_log[1].size() - records[1];
+    check_log("scrub_marks", records[0] > records[1] ? records[0] : records[1]);
+  endtask
+
   // Patrol scrub with host writes chasing its reads
   task automatic test_scrub();
     logic [31:0] value;
@@ -2004,6 +2049,7 @@ module salatiga_rse_tb;
       fail($sformatf("ERR_STATUS %h, log overflow bits expected %b%b", value, expected_log[1].size() > 256,
                      expected_log[0].size() > 256));
     check_status_clean("scrub");
+    test_scrub_marks();
   endtask
 
   // Refresh postponed and pulled in, both modes, offers against deadlines
