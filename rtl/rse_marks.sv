@@ -27,6 +27,7 @@ module rse_marks (
   logic update_pending;
   logic [7:0] update_pending_index;
   logic [3:0] update_pending_device;
+  logic update_accept;
   logic update_grant;
   logic access_grant;
   logic ram_en;
@@ -77,6 +78,8 @@ module rse_marks (
   // AUTO-MARK HOLD
   // One request is held; a second one that arrives while it waits is dropped
   // and the region is marked again on a later scrub pass.
+  assign update_accept = update_valid & ~update_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       update_pending <= 1'b0;
@@ -88,7 +91,7 @@ module rse_marks (
   end
 
   always_ff @(posedge clk) begin
-    if (update_valid & ~update_pending) begin
+    if (update_accept) begin
       update_pending_index <= update_index;
       update_pending_device <= update_device;
     end
@@ -106,7 +109,41 @@ module rse_marks (
   assign access_rdata = {ram_rdata[31], ram_rdata[3:0]};
 
   // LOOKUP RESULT
-  assign mark_valid = ram_rdata[31];
-  assign mark_device = ram_rdata[3:0];
+  // A lookup up to four cycles behind an auto-mark of its region reads the
+  // table before the mark is written. It takes the held or arriving mark
+  // instead, so a second corrected line of the region decodes with it and
+  // does not mark the region again.
+  logic lookup_valid_r1;
+  logic [7:0] lookup_index_r1;
+  logic forward_pending;
+  logic forward_update;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_valid_r1 <= 1'b0;
+    end else begin
+      lookup_valid_r1 <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_index_r1 <= lookup_index;
+  end
+
+  assign forward_pending = lookup_valid_r1 & update_pending & (update_pending_index == lookup_index_r1);
+  assign forward_update = lookup_valid_r1 & update_accept & (update_index == lookup_index_r1);
+
+  always_comb begin
+    if (forward_pending) begin
+      mark_valid = 1'b1;
+      mark_device = update_pending_device;
+    end else if (forward_update) begin
+      mark_valid = 1'b1;
+      mark_device = update_device;
+    end else begin
+      mark_valid = ram_rdata[31];
+      mark_device = ram_rdata[3:0];
+    end
+  end
 
 endmodule
