@@ -507,7 +507,11 @@ counts once its bank index 3 is done. Same-bank refresh is used in the DRAM's
 fine-granularity mode, whose interval is half the normal one, so tREFI must
 then be 2145, which is its reset value; for all-bank refresh software writes
 4290. Up to four refreshes (four REFab, or four sets of REFsb) may be postponed
-or pulled in. A refresh is urgent when four are postponed, and then outranks
+or pulled in. A refresh is pulled in only while the rank has no queued engine
+request. An owed refresh that is not urgent takes at most one refresh (one
+REFab or one set of REFsb) between engine RD or WR commands to the rank, and
+neither kind precharges or refreshes a bank that a queued line or a due WR
+still needs. A refresh is urgent when four are postponed, and then outranks
 every other source. When both ranks are urgent, the rank that became urgent
 first is refreshed first. The banks that a refresh needs are precharged by the
 engine (PREsb for REFsb, PREab for REFab) and reported like any other command.

@@ -750,13 +750,31 @@ schedule is tuned, it stays a listed miss with this derivation. The batch
 length of the drain must therefore grow towards the queue depth. At four
 partial writes per rank the bound is 4.375.
 
-The bench measures 9.49 clk_host cycles at 12 entries and 5.33 at 64, so the
-bound is not what limits the design. At 12 entries the data bus is idle 58% of
-the time, because the round trip of each entry sets the rate, and most RMW
-reads first need PRE and ACT. At 64 entries 29% of the writes must reopen a row
-that a later read to the same bank closed between the line's read and its WR.
-A queue order with rank batches and a bank reservation from each RMW read to
-its WR gained about 5% at both sizes and was not taken (run records).
+Refresh shares the rank with the engine. A refresh is pulled in only while
+its rank has no queued request, and an owed refresh takes one REFsb set
+between engine CAS commands of the rank, on bank indices that no queued line
+and no due WR needs. Refresh pulled in whenever the banks were ready used to
+send up to 20 REFsb to one rank back to back, each holding the rank's ACTs
+for tREFSBRD, so engine lines waited about 350 clk_host cycles.
+
+The drain picks the oldest entry of its class, forms rank batches of 16
+lines, drops the merge hold while the buffer is at its occupancy limit, and
+holds a line's bank from its request to its stage read against open entries
+for another row of that bank. No WR then has to reopen its row.
+
+The bench measures 7.71 to 7.88 clk_host cycles per partial write at 12
+entries (workload seeds 1 to 5) and 4.90 to 4.97 at 64 (seeds 1 to 3), in the
+window that starts four refresh intervals after the buffer first fills. The
+bound is therefore not what limits the design. At 12 entries the data bus is
+busy 51% of the time, with 1.00 ACT per line, and the round trip of each of
+the 10 host entries sets the rate (W = L · c with L = 10 and a round trip of
+about 78 cycles). At 64 entries the bus is busy 81 to 83% and 2 to 3% of the
+writes reopen their row; the rest is lost to row changes in one bank, which
+take about 165 clk_dfi cycles (WR to PRE 56, PRE to ACT 20, ACT to RD 20 to
+60, RD to WR about 45). The target of 4.0 is missed at both sizes and stays a
+listed miss. Three schedule changes before this one (queue order, page policy,
+and drain with admission rules) are kept as trial patches with their run
+records.
 
 Residency and occupancy
 =======================
@@ -785,11 +803,35 @@ N      c(N)    L_lim below
 =====  ======  ===========
 
 The sustained workload therefore sets ``MERGE_CTRL`` to the limit of its batch
-length. A line behind a same-bank refresh adds up to 72 cycles, which the
-urgent age (192) absorbs by moving it ahead of the batch. Both figures are
-measured over a steady-state window that starts once occupancy has reached its
-limit and lasts at least four refresh intervals, and the bound above is an
-estimate until then.
+length. Both figures are measured over a steady-state window that opens four
+refresh intervals after occupancy first reaches its limit, so that refresh
+pulled in during the fill is spent, and lasts four more intervals.
+
+The longest wait of one line is set by the lines ahead of it in its own bank,
+since the bank is held from a line's request to its stage read. Each line to
+another row of the same bank adds one row change, about 165 clk_dfi cycles or
+83 clk_host cycles, and refresh adds at most one REFsb set between two engine
+CAS commands of the rank (tREFSBRD, 33 clk_dfi or 17 clk_host cycles). With
+k lines to other rows of its bank ahead of it, a line waits about
+
+   W_max ≈ L · c + 83 k + 17 clk_host cycles *(est.)*
+
+where L · c ≈ 10 · 7.8 = 78 is the mean residency at 12 entries. One such
+line gives about 178 cycles, which leaves about 78 for the batch order, and
+two give about 261. The bound of 256 therefore covers traffic in which a line finds at
+most one line to another row of its bank ahead of it.
+
+The random lines of the sustained workload over both ranks and 32 banks meet
+this at seeds 2, 3 and 5 (193 to 245.5 cycles, run r20). At seeds 1 and 4 a
+few writes find two or three such lines and wait 270 to 280 cycles. The RMW
+error run concentrates its writes on 12 regions, so up to six rows of one bank
+are held at once (449 cycles), and in the scrub run host writes follow the
+patrol across two rows of bank 0 (322.5). Neither is covered by the bound,
+and no drain order can cover them: a bound for such traffic needs an admission
+rule per bank, which is not in the design. At 64 entries the mean residency
+alone is L_lim · c ≈ 50 · 4.9 = 245 cycles, so the longest exceeds 256; meeting
+it needs L_lim below (256 − 3N) / c, about 42 for N = 16 *(est.)*, at a
+throughput not measured. These misses are listed with their figures.
 
 Verification
 ============
@@ -808,9 +850,11 @@ run                                         checks
 sustained workload                          a partial write to a distinct line every four
                                             cycles per subchannel; prints
                                             ``FIGURE partial_write_cycles`` (≤ 4.0) and
-                                            ``FIGURE residency_max_cycles`` (< 256, a
-                                            failure at occupancy limits under 40); gives
-                                            the activity for power
+                                            ``FIGURE residency_max_cycles`` over the
+                                            window; gives the activity for power
+every write                                 in every run but refresh and resets, a host
+                                            write whose WR comes 256 clk_host cycles or
+                                            more after acceptance fails the run
 merge spacing                               two writes to one line at every spacing from 0
                                             to 6 cycles around drain selection
 buffer full                                 MERGE_ENTRIES 12 and 64, no allocation without
@@ -830,6 +874,8 @@ correction                                  every single-device error on every d
 scrub and host write                        host write to a scrubbed line at several
                                             spacings; DRAM ends with the host's data
 scrub uncorrectable                         log record, ``ERR_STATUS``, ``reg_irq``
+scrub auto-mark                             two corrected lines of one region at scrub
+                                            interval 1: the region keeps the first mark
 write latency                               WRs every 4 clk_dfi cycles with two lines 
                                             staged; no missing-data bit
 queue                                       queue never empty while the drain has ready
@@ -902,10 +948,12 @@ bench now catches four of them:
   the longest residency of the sustained workload, which rises from 249 to
   262.5 clk_host cycles and so exceeds the bound of 256.
 
-The residency check also fails the workload in gate-level simulation from one
-of four power-up states (278 cycles), so the residency at 12 entries depends on
-registers without reset and runs close to its bound. That run stays a listed
-miss.
+The gate-level workload once gave 278 cycles from one of four power-up
+states. The cause was the bench's own count of clk_host edges while the
+power-up reset was held, and no register of the block (run r18). Since every
+write is checked, workload seed 1 fails without a mutant (run r20), so the
+mutant run of the sign-off command has no passing bench to judge mutants by.
+The survivors below are those of run r14.
 
 Four survive and stay listed here until a test catches them:
 
@@ -931,10 +979,16 @@ Four survive and stay listed here until a test catches them:
 RTL freeze
 ==========
 
-The RTL is frozen at the state of commit ea0483c, with 12 merge entries and
-the outline derived in `Outline`_. Scan, the clock trees, routing and the
-sign-off runs have called for no further RTL change. The throughput target of
-the sustained workload is missed and stays listed with its causes (see
-`Throughput bound`_). A queue order that gained about 5% was evaluated on the
-bench and not taken. From here an RTL change needs a reason from a report, a
-review or a failing test, and it reopens synthesis and the outline.
+The RTL was frozen at the state of commit ea0483c, with 12 merge entries and
+the outline derived in `Outline`_. From then on an RTL change needs a reason
+from a report, a review or a failing test. Two changes have been made since,
+each for such a reason:
+
+* refresh that yields the rank to queued engine requests, and a drain with age
+  order, rank batches of 16 and a bank hold (run r20), at the measured causes
+  of the throughput and residency misses (see `Throughput bound`_);
+* the auto-mark forward of the marks table (run r21), for a bench case that
+  failed on the frozen RTL.
+
+Synthesis and the layout were run again from the changed RTL, inside the
+outline, which stays fixed.
