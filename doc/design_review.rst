@@ -182,3 +182,18 @@ Later changes
      - high
      - The bench checks every host write of every run whose traffic the bound covers, and fails on the first that waits 256 cycles.
      - bench: every run except refresh and resets
+   * - C7
+     - Refresh was pulled in whenever its banks were ready, so up to 20 REFsb went to one rank back to back. Each held the rank's ACTs for tREFSBRD, and engine lines waited about 350 clk_host cycles. Owed precharges also closed rows between a line's ACT and its RD.
+     - high
+     - A refresh is pulled in only while its rank has no queued request. An owed one takes one set between engine CAS commands of the rank and touches no bank that a queued line or a due WR needs.
+     - bench: sustained workload, every-write residency, refresh run (run r20)
+   * - C8
+     - Two corrected scrub lines of one region within four clk_host cycles: the second read the marks table before the first one's auto-mark was written, decoded without it, and wrote its own device over it.
+     - medium
+     - The lookup result forwards a held or arriving auto-mark of the same region. An sc1 line that waits in the skid register can still be decoded without the mark; the first mark is then kept, but that line's log record can differ.
+     - bench: scrub auto-mark case at scrub interval 1 (run r21)
+   * - C9
+     - With a bank held from a line's request to its stage read, the patrol's reads held bank 0 and kept host lines of the bank waiting without limit (8,287 cycles in the scrub run).
+     - high
+     - Scrub reads do not hold the bank, and the hold applies only to open entries for another row of the bank.
+     - bench: scrub run, every-write residency (run r20)
