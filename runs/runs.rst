@@ -228,3 +228,25 @@ adjusted capacity; area is standard-cell area in um2.
      - not read
      - not read
      - `divided edges <r19_divided_edges.rst>`_
+   * - r20
+     - d40f071
+     - refresh and drain change on the bench at 12 and 64 entries, placement
+     - +39.8 (placement)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 91,485 synthesized
+     - not read
+     - `refresh and drain <r20_refresh_drain.rst>`_
+   * - r21
+     - 721b466
+     - auto-mark forward, scrub bench case
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `auto-mark race <r21_scrub_race.rst>`_
