@@ -1983,7 +1983,7 @@ module salatiga_rse_tb;
       write_mark(0, 8'd0, 0, 0);
       write_mark(1, 8'd0, 0, 0);
       reg_write32(REG_SCRUB_CTRL, {24'd1, 8'h03});
-      wait_host_edges(60);
+      wait_host_edges(30);
 
       // Auto-mark stays on until the last return, as the bench judges every return with it
       reg_write32(REG_SCRUB_CTRL, {24'd1, 8'h02});
