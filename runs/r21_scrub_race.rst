@@ -76,7 +76,7 @@ the last return, and read the mark back. The log records of the passes and the
 DRAM contents are checked as well. On main the case fails at every seed (seed
 4)::
 
-  FAIL [64911] scrub: scrub_marks: pass 0 sc0 region 0 mark 11000, expected 10101
+  FAIL [64855] scrub: scrub_marks: pass 0 sc0 region 0 mark 11000, expected 10101
 
 Results
 -------
@@ -89,12 +89,12 @@ main in these runs already (r18) and is not touched here.
 run                  main         fix          residency   longest
                      failures     failures     failures    residency
 ===================  ===========  ===========  ==========  ==========
-scrub, seed 1        22 (4)       0            16          623.5
-scrub, seed 2        37 (5)       0            14          429.0
-scrub, seed 3        33 (6)       0            6           672.5
-scrub, seed 4        37 (8)       0            4           790.0
-scrub, seed 5        38 (6)       0            16          531.0
-scrub, seed 6        37 (6)       0            14          404.0
+scrub, seed 1        21 (5)       0            16          623.5
+scrub, seed 2        29 (7)       0            14          429.0
+scrub, seed 3        31 (7)       0            6           672.5
+scrub, seed 4        27 (6)       0            4           790.0
+scrub, seed 5        15 (3)       0            16          531.0
+scrub, seed 6        33 (7)       0            14          404.0
 rmw_errors, seed 3   0            0            34          591.5
 rmw_errors, seed 13  0            0            29          497.5
 ===================  ===========  ===========  ==========  ==========
@@ -112,5 +112,7 @@ Not checked
 -----------
 
 Synthesis, timing and the equivalence check were not run on the change. The
-64-entry bench and the other bench runs were not run. The uncovered skid case
-above was not produced on purpose, and no run failed from it.
+64-entry bench and the other bench runs were not run. With the new case the
+scrub run takes about 41 s in an unoptimized build of the bench, against 36 s
+for the trial's run without it. The uncovered skid case above was not
+produced on purpose, and no run failed from it.
