@@ -43,8 +43,9 @@ def clock_section(path):
 def crossing_section(path):
     lines = lines_of(path)
     rows = [line for line in lines if line.split()[:1] in (["SS"], ["FF"]) and len(line.split()) >= 5]
-    if len(rows) != 6:
-        fail(f"{path} gives {len(rows)} crossing pairs, not 6")
+    pairs = {tuple(line.split()[1:3]) for line in rows if line.split()[3] == "all"}
+    if len(pairs) != 6:
+        fail(f"{path} gives {len(pairs)} ordered crossing pairs over all paths, not 6")
     header = next(line for line in lines if line.split()[:3] == ["corner", "from", "to"])
     return [header] + rows
 
