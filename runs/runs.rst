@@ -250,3 +250,14 @@ adjusted capacity; area is standard-cell area in um2.
      - not run
      - not run
      - `auto-mark race <r21_scrub_race.rst>`_
+   * - r22
+     - b4a6263
+     - synthesis to GDS of the changed RTL at the frozen outline, timed edge simulation
+     - +50.1
+     - 0
+     - +7.1 (FF)
+     - 15 (free tracks)
+     - 0
+     - 91,481 synthesized / 117,067 routed
+     - 18,228 (cells and taps)
+     - `layout of the changed RTL <r22_layout.rst>`_
