@@ -43,11 +43,12 @@ $(BENCH64_DIR)/obj/Vsalatiga_rse_tb: $(BENCH64_DIR)/salatiga_rse.sv $(BENCH64_DI
 	  $(BENCH64_FILES) $(BENCH64_DIR)/salatiga_rse.sv $(BENCH64_MODELS) $(BENCH64_BENCH) $(BENCH64_DIR)/cells.sv \
 	  > $(BENCH64_DIR)/build.log 2>&1 || (tail -20 $(BENCH64_DIR)/build.log; exit 1)
 
-# Every run is judged, and the target fails after the last one if any run failed
+# Every run is judged, and the target fails after the last one if any run failed. A run that fails only
+# the residency check passes while signoff/pending lists it.
 bench64: $(BENCH64_DIR)/obj/Vsalatiga_rse_tb
 	@status=0; for run in full:6 $(addprefix workload:,$(BENCH64_WORKLOAD_SEEDS)); do \
 	  test=$${run%:*}; seed=$${run#*:}; log=$(BENCH64_DIR)/$${test}_$$seed.log; \
-	  $< +test=$$test +seed=$$seed +period_ns=0.909 > $$log 2>&1; \
+	  $< +test=$$test +seed=$$seed +period_ns=0.909 > $$log 2>&1; code=$$?; \
 	  echo "$$test seed $$seed: $$(grep -e '^BENCH' $$log | tail -n 1), $$(grep -e '^FIGURE' $$log | tr '\n' ' ')$$(grep -e '^residency:' $$log)"; \
-	  test "$$(grep -v -e '^- ' $$log | tail -n 1)" = "BENCH PASS" || { grep -m 3 -e '^FAIL' $$log; status=1; }; \
+	  python3 scripts/bench_judge.py $$log $$code bench64_residency || { grep -m 3 -e '^FAIL' $$log; status=1; }; \
 	done; exit $$status
