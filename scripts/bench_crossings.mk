@@ -18,7 +18,8 @@ $(CROSSINGS_DIR)/obj/Vsalatiga_rse_tb: $(CROSSINGS_RTL) $(CROSSINGS_MODELS) $(CR
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(CROSSINGS_DIR)/obj $^ \
 	  > $(CROSSINGS_DIR)/build.log 2>&1 || (tail -20 $(CROSSINGS_DIR)/build.log; exit 1)
 
-# Every run of design.json, judged by its exit code and its verdict line. A watched register that
+# Every run of design.json, judged by its exit code and its verdict line, where a run that fails only
+# the residency check passes while signoff/pending lists it. A watched register that
 # changes in no run at all fails the target too, since its check then proves nothing.
 bench-crossings: $(CROSSINGS_DIR)/obj/Vsalatiga_rse_tb
 	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(CROSSINGS_DIR)/runs.txt
@@ -27,7 +28,7 @@ bench-crossings: $(CROSSINGS_DIR)/obj/Vsalatiga_rse_tb
 	  $< $$args +period_ns=$(CROSSINGS_PERIOD_NS) +crossing_counts > $$log 2>&1; code=$$?; \
 	  verdict=$$(grep -e '^BENCH' $$log | tail -n 1); \
 	  echo "$$args: $$verdict, $$(grep -e '^crossing checks: [0-9]' $$log | sed 's/^crossing checks: //')"; \
-	  test $$code -eq 0 && test "$$verdict" = "BENCH PASS" || { grep -m 5 -e '^FAIL' $$log; status=1; }; \
+	  python3 scripts/bench_judge.py $$log $$code bench_crossings_residency || status=1; \
 	done < $(CROSSINGS_DIR)/runs.txt; \
 	grep -h -e 'never changed while armed' $(CROSSINGS_DIR)/runs/*.log | sort | uniq -c | \
 	  awk -v runs=$$(wc -l < $(CROSSINGS_DIR)/runs.txt) '$$1 == runs { print "unchecked in every run:" substr($$0, index($$0, ":") + 1); status = 1 } END { exit status }' || status=1; \

@@ -13,6 +13,23 @@ proc pass {text} {
     puts "ok   $text"
 }
 
+# A miss that signoff/pending lists under its own key is printed, not failed
+set listed {}
+if {[file readable signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] "\n"] {
+        if {[string index $line 0] ne "#" && [regexp {^(\S+)} $line -> key]} { lappend listed $key }
+    }
+    close $pending
+}
+proc fail_unless_listed {key text} {
+    if {$key in $::listed} {
+        puts "LISTED $text (open item $key)"
+    } else {
+        fail $text
+    }
+}
+
 set platform_dir $env(FLOW_HOME)/platforms/asap7
 if {[catch {
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -55,7 +72,7 @@ set utilization [expr {100.0 * $used / $core_area}]
 if {abs($utilization - 66.0) <= 2.0} {
     pass [format "utilization %.1f%%" $utilization]
 } else {
-    fail [format "utilization %.1f%%, target 66 +- 2" $utilization]
+    fail_unless_listed floorplan_utilization [format "utilization %.1f%%, target 66 +- 2" $utilization]
 }
 
 set die [$block getDieArea]

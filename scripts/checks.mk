@@ -62,4 +62,7 @@ check-bad-inputs: $(BUILD)/4_place.def
 	    openroad -no_splash -exit scripts/check_abstract.tcl > $(CHECK_DIR)/bad_abstract.log 2>&1; then \
 	    echo "check_abstract passed an abstract without M8 supply pins"; exit 1; fi
 	grep -q '^check_abstract FAIL: VDD has no pin on M8' $(CHECK_DIR)/bad_abstract.log
-	@echo "check-bad-inputs: all three checks fail on their bad cases"
+	@if python3 scripts/bench_judge.py tests/cases/bench_mixed_failures.log 1 bench_crossings_residency > $(CHECK_DIR)/bad_bench.log 2>&1; then \
+	    echo "bench_judge passed a run with a failure other than residency"; exit 1; fi
+	grep -q '^bench_judge FAIL: .*2 failures, 1 of them residency' $(CHECK_DIR)/bad_bench.log
+	@echo "check-bad-inputs: all four checks fail on their bad cases"
