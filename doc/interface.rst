@@ -839,6 +839,11 @@ register-domain reset during an access            the access is aborted with no 
                                                   setting is reset
 ``MARK_DATA`` write and a return reading that     free: the return uses the old or the new mark
 region's mark
+two corrected scrub returns of one region within  the later one decodes with the earlier one's
+four clk_host cycles, with auto-mark on           auto-mark, and the region keeps that mark. An
+                                                  sc1 return held one cycle behind an sc0 return
+                                                  can be decoded without it; the first mark is
+                                                  still kept
 ``LOG_INDEX`` read and a log write to that        free: the old or the new record
 record
 register read of ``ERR_COUNT``, ``ERR_STATUS``    free: the value before or after the update

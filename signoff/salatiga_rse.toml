@@ -54,6 +54,12 @@ what = "unread_input"
 names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]", "host_req_addr[38]", "host_req_addr[39]"]
 reason = "the byte offset within a 64-byte line and the two address bits above the DRAM address map are not decoded"
 
+# POWER
+# The activity comes from the sustained workload at seed 2. Seed 1, the workload of the bench list,
+# fails its residency check on two writes (a listed miss), and power takes no failing run.
+[power]
+workload = "+test=workload +seed=2"
+
 # BENCH
 
 [[extra_bench]]
