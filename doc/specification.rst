@@ -927,7 +927,16 @@ Own scripts
 * the crossing report: worst setup and hold slack and the skew of each clock
   pair at each corner, from the routed database
 * the floorplan check of utilization, keep-outs, pin sides, macro orientation,
-  chains and routing layers against this document.
+  chains and routing layers against this document
+* a timed gate-level simulation of the routed netlist with the layout's delays
+  at SS and FF, which checks that every divided clock edge falls on a root edge
+  within the skew limit across every reset, at each divider phase
+* the layout report: the five worst setup and hold paths of each mode and
+  corner, utilization at placement and after routing, the SLVT share, and the
+  clock trees and crossings.
+
+A bench run that fails only the residency check counts as a listed miss in the
+own bench targets while the open items name it, and fails them otherwise.
 
 Results are kept in the run records. The four-state simulation, the floorplan
 check and the scan flush pass on the placed design. The crossing report and
