@@ -9,10 +9,15 @@ the chip grid's M8 and M9 straps drawn over it. These notes give what the chip
 needs to place, clock, reset, time, power and test it. Port protocols are in
 *Salatiga-RSE: the interface*.
 
-The current layout is that of run r09 (flow commit 7dfdd16). Figures marked
-r09 are read from that layout, and figures marked r12 come from the whole
-sign-off run on it (*Runs*, record r12). The views in ``views/`` are built from
-the same layout.
+The current layout is that of run r22 (commit b4a6263). It holds the RTL with
+the two changes made after the freeze. Refresh yields the rank to queued engine
+requests, and the drain picks the oldest entry, forms rank batches and holds a
+line's bank against lines to other rows of it (run r20). The marks table
+forwards an auto-mark that is not yet written to the next line of its region
+(run r21). The layout was run again from synthesis inside the same outline.
+Figures marked r22 are read from that layout (*Runs*, record r22), and figures
+marked "sign-off of r22" come from the sign-off run on it. The views in
+``views/`` are built from the same layout.
 
 Pins
 ====
@@ -34,39 +39,38 @@ x (um)           pins   contents
 74.7 to 80.7     64     device 1 data
 97.5 to 103.5    64     device 2 data
 120.1 to 126.2   64     device 3 data
-126.3 to 142.6   58     ``address_p0``, ``address_p1``, ``cs_p0``, ``cs_p1`` and
-                        ``rddata_en`` of both subchannels
-142.7 to 148.8   65     device 8 data, with ``dfi0_address_p1[9]``
+126.3 to 133.5   62     ``address_p0[10:0]``, ``address_p1``, ``cs_p0``, ``cs_p1``
+                        and ``rddata_en`` of both subchannels
+142.8 to 148.8   64     device 8 data
 148.9            1      ``clk_dfi``
-149.0 to 149.2   3      ``dfi0_address_p1[7:5]``
-163.1 to 171.6   78     device 9 data, with ``wrdata_en``, ``rddata_valid`` and
+164.2 to 171.6   78     device 9 data, with ``wrdata_en``, ``rddata_valid`` and
                         ``address_p0[13:11]`` of both subchannels
-174.8 to 194.3   64     device 4 data
-197.1 to 217.0   64     device 5 data
+176.7 to 194.3   64     device 4 data
+198.3 to 217.0   64     device 5 data
 217.1 to 239.7   64     device 6 data
-239.8 to 260.5   64     device 7 data
+239.8 to 261.1   64     device 7 data
 ===============  =====  ===========================================================
 
 The north edge has 764 pins on M5. Each device column holds its 64 bits of
 ``host_req_data`` and its 8 bits of ``host_req_be``, and the slot ports and
 host control sit between devices 3 and 4, where the two groups overlap from
-148.2 to 150.2 um.
+139.3 to 144.1 um.
 
 ===============  =====  ===========================================================
 x (um)           pins   contents
 ===============  =====  ===========================================================
-36.4 to 58.1     72     device 0 host data and byte enables
-69.0 to 80.7     72     device 1
-81.6 to 103.5    72     device 2
-108.3 to 126.2   72     device 3
+51.3 to 58.1     72     device 0 host data and byte enables
+61.0 to 80.7     72     device 1
+82.8 to 103.5    72     device 2
+103.6 to 126.2   72     device 3
 126.3            1      ``phase_host``
-126.3 to 150.2   142    ``slot0_*`` and ``slot1_*``
-148.2 to 171.6   45     ``host_req_valid``, ``host_req_ready``, ``host_req_addr``,
+126.3 to 144.1   142    ``slot0_*`` and ``slot1_*``
+139.3 to 171.6   45     ``host_req_valid``, ``host_req_ready``, ``host_req_addr``,
                         ``host_req_write``, ``host_hit_valid``, ``host_hit``
 171.7 to 194.3   72     device 4
 194.4 to 217.0   72     device 5
 217.1 to 239.7   72     device 6
-239.8 to 250.6   72     device 7
+239.8 to 260.1   72     device 7
 ===============  =====  ===========================================================
 
 The west edge has 88 pins on M4.
@@ -74,10 +78,10 @@ The west edge has 88 pins on M4.
 ===============  =====  ===========================================================
 y (um)           pins   contents
 ===============  =====  ===========================================================
-14.5 to 21.2     50     ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+14.1 to 21.3     50     ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
 109.3 to 112.8   38     ``reg_ack``, ``reg_rdata``, ``reg_irq``, ``phase_reg``
-                        (110.5), ``rst_host_n`` (110.3), ``rst_reg_n`` (110.7),
-                        ``rst_dfi_n`` (112.8)
+                        (109.3), ``rst_dfi_n`` (109.9), ``rst_host_n`` (110.0),
+                        ``rst_reg_n`` (110.1)
 ===============  =====  ===========================================================
 
 The east edge has 35 pins on M4.
@@ -85,11 +89,11 @@ The east edge has 35 pins on M4.
 ===============  =====  ===========================================================
 y (um)           pins   contents
 ===============  =====  ===========================================================
-3.0 to 12.8      13     ``scan_in`` of chains 1 to 5 and 7 to 14
-26.4             1      ``scan_clk``
-51.9             1      ``test_mode``
-65.3 to 66.8     17     ``scan_en``, ``scan_out[15:0]``
-109.6 to 112.6   3      ``scan_in`` of chains 0, 6 and 15
+2.5 to 10.9      13     ``scan_in`` of chains 1 to 4 and 6 to 14
+17.8             1      ``scan_clk``
+20.7 to 31.6     3      ``scan_in`` of chains 5, 15 and 0
+48.2             1      ``test_mode``
+64.0 to 66.8     17     ``scan_en``, ``scan_out[15:0]``
 ===============  =====  ===========================================================
 
 Clocks
@@ -105,21 +109,26 @@ must stay one group at the chip level, with no clock groups or false paths
 among them.
 
 Insertion is the largest arrival at register clock pins from the ``clk_dfi``
-pin, in the functional mode (r09, project clock report).
+pin, in the functional mode (r22, project clock report).
 
-==========  ========  =========================  ======================  =========
-clock       period    insertion at SS            insertion at FF         limit
-==========  ========  =========================  ======================  =========
-clk_dfi     909 ps    337.3 ps                   204 ps                  380 ps
-clk_host    1818 ps   334.1 ps, SRAMs 362.1 ps   208 ps, SRAMs 221 ps    450 ps
-clk_reg     3636 ps   335.3 ps                   197 ps                  450 ps
+==========  ========  =========================  ==========================  =========
+clock       period    insertion at SS            insertion at FF             limit
+==========  ========  =========================  ==========================  =========
+clk_dfi     909 ps    343.0 ps                   206.6 ps                    380 ps
+clk_host    1818 ps   347.6 ps, SRAMs 364.3 ps   219.1 ps, SRAMs 222.5 ps    450 ps
+clk_reg     3636 ps   313.1 ps                   181.5 ps                    450 ps
 scan_clk    10 ns     shift mode only
-==========  ========  =========================  ======================  =========
+==========  ========  =========================  ==========================  =========
 
-Skew inside a domain is at most 49.6 ps and at crossing flops at most 16.0 ps
-at SS (r09). The SRAM figures rest on the SRAMs' typical-only views. The
-Liberty views include these insertions in their arcs, and the chip's tree
-must allow for them.
+Skew inside a domain is at most 44.7 ps at SS and 25.8 ps at FF, and between
+crossing flops at most 30.9 ps at SS and 35.1 ps at FF (r22). The SRAM figures
+rest on the SRAMs' typical-only views. The Liberty views include these
+insertions in their arcs, and the chip's tree must allow for them.
+
+A timed simulation of the divided edges on the extracted layout, with each
+reset pin asserted in turn, passes at SS and FF. It finds every clk_host edge
+within -5.9 to +36.6 ps of its root edge at SS and +2.7 to +24.6 ps at FF, and
+at most 28.9 ps (SS) and 31.9 ps (FF) of skew at a crossing pair (r22).
 
 The phase outputs tell logic outside which clk_dfi edges are divided edges.
 Both are registered clk_dfi outputs with a budget of 450 ps.
@@ -135,9 +144,16 @@ They toggle through every reset. Their phase is set by the divider clear after
 the first release of ``rst_dfi_n`` and is the same after every later one. The
 chip launches host port inputs on the clk_dfi edges that end a ``phase_host``
 cycle and register port inputs on those that end a ``phase_reg`` cycle, and
-captures the outputs on the same edges. In the Liberty views, ``phase_host``
-follows ``clk_dfi`` by 464 to 479 ps at SS and 265 to 267 ps at FF, at the
-smallest slew and load of their tables (r09).
+captures the outputs on the same edges. In the Liberty views the two outputs
+follow ``clk_dfi`` by these delays, at the smallest slew and load of their
+tables (r22):
+
+==============  ====================  ====================
+output          SS                    FF
+==============  ====================  ====================
+``phase_host``  464.78 to 479.66 ps   270.68 to 273.19 ps
+``phase_reg``   439.24 to 446.2 ps    252.8 to 254.06 ps
+==============  ====================  ====================
 
 Crossings inside the block
 --------------------------
@@ -161,11 +177,11 @@ clk_host, clk_reg   launch only in phase_reg_host   2, start    1, start
                     cycles
 ==================  ==============================  ==========  ==========
 
-The worst slack in the report is +287.4 ps setup (clk_dfi to clk_reg) and
-+45.9 ps hold (clk_host to clk_reg) at SS, and +20.7 ps hold (clk_host to
-clk_dfi) at FF (r09). No synchronizer sits among the three clocks, so the
-chip's crossing check should treat them as one synchronous group and look only
-at the three reset pins.
+The worst slack in the report is +297.3 ps setup (clk_dfi to clk_reg) and
++32.4 ps hold (clk_host to clk_dfi) at SS, and +555.0 ps setup (clk_dfi to
+clk_reg) and +19.0 ps hold (clk_host to clk_dfi) at FF (r22). No synchronizer
+sits among the three clocks, so the chip's crossing check should treat them as
+one synchronous group and look only at the three reset pins.
 
 Resets
 ======
@@ -233,8 +249,8 @@ other ports, shift mode        all     scan_clk  0 to 4.0 ns        0 to 4.0 ns
 =============================  ======  ========  =================  =================
 
 ``test_mode`` is held by case analysis in both modes and carries no budget.
-The sign-off run timed every port against these budgets at SS and FF (r12,
-slack and constrained groups passing).
+The sign-off of r22 timed every port against these budgets at SS, TT and FF,
+and its slack and constrained groups pass.
 
 Power
 =====
@@ -252,6 +268,11 @@ power, sustained workload, TT   116.2 mW                            r12
 supply current at 0.7 V         about 166 mA per rail               r12
 static IR drop, VSS             1.75% (12.3 mV), limit 3%           r12
 ==============================  ==================================  ======
+
+These figures are those of the frozen RTL. The sign-off of r22 could not
+measure power or IR drop, because its activity run, the sustained workload at
+seed 1 on the final netlist, fails the residency check of every write (see
+`Open items`_).
 
 The drop is measured from the 12 M9 straps as ideal supplies, so the drop of
 the chip grid above them adds to it and belongs to the chip's budget. Both
@@ -302,18 +323,18 @@ Scan
 ====
 
 Full scan has 16 chains, each inside one clock domain. Chain *i* runs from
-``scan_in[i]`` to ``scan_out[i]`` (r09):
+``scan_in[i]`` to ``scan_out[i]`` (r22):
 
 ==========  =========  ===============
 chains      domain     flops per chain
 ==========  =========  ===============
-0 to 5      clk_host   1,492 or 1,493
-6 to 14     clk_dfi    1,774 or 1,775
+0 to 4      clk_host   1,793 or 1,794
+5 to 14     clk_dfi    1,623 or 1,624
 15          clk_reg    140
 ==========  =========  ===============
 
 The scan flops have only an inverting output, so a chain inverts from flop to
-flop. A shift takes 1,775 scan_clk cycles. Each ``scan_out`` is gated by
+flop. A shift takes 1,794 scan_clk cycles. Each ``scan_out`` is gated by
 ``test_mode`` and is low in the functional mode.
 
 To enter shift, the tester sets ``test_mode`` to 1 and then ``scan_en`` to 1.
@@ -322,18 +343,42 @@ must change only while ``clk_dfi`` and ``scan_clk`` are both low to avoid a
 clock glitch. In shift every flop runs on ``scan_clk`` at up to 100 MHz, the
 synchronized resets are held inactive and the SRAM enables are held low. To
 leave, ``scan_en`` goes to 0 first and ``test_mode`` last. The constraints have
-no capture mode, so capture pulses are not timed by the views. Shift hold at
-SS was +2.7 ps in the flow (r09).
+no capture mode, so capture pulses are not timed by the views. The worst shift
+hold is +7.1 ps at FF in the flow (r22), and +4.304 ps at SS and +1.814 ps at
+FF in the sign-off of r22.
 
 Open items
 ==========
 
-* Partial-write throughput is 9.49 clk_host cycles per partial write against
-  the goal of 4.0 (r12). At 12 merge entries the round trip of an entry sets
-  the rate. The goal stays open.
-* The sustained workload's longest residency is 278 clk_host cycles from one
-  random power-up state, against the bound of 256, on the synthesized and on
-  the routed netlist (r14). From the other power-up states it is 249 to 251.
-* Power, IR drop and every timing figure at an SRAM pin are estimates until the
-  SRAMs get views at SS and FF.
-* The DRC deck of the sign-off run covered 76 of the die's 378 windows (r12).
+* Partial-write throughput is 7.77 clk_host cycles per partial write against
+  the goal of 4.0 at the 12 merge entries of this block, and 7.71 to 7.88 over
+  workload seeds 1 to 5 (run r20). The round trip of each of the 10 host
+  entries sets the rate, with the data bus busy 51% of the time and 1.00 ACT
+  per line. At 64 entries the figure is 4.90 to 4.97, and row changes within
+  one bank cost about 165 clk_dfi cycles each. The bound of the specification
+  for rank batches of 16 is 4.09, so the bound is not what limits the design.
+  The goal stays open.
+* Four bench runs fail the check that every host write reaches its WR within
+  256 clk_host cycles (run r20). In the sustained workload at seed 1, 2 of
+  2,210 writes wait 270 and 279.5 cycles behind two or three lines to other
+  rows of their own bank, which the bound in *Salatiga-RSE: specification*,
+  section *Residency and occupancy*, does not cover. The window figure of that
+  run is 193. The RMW error run at seeds 3 and 13 concentrates its writes on
+  12 regions, so up to six rows of one bank are held at once and the longest
+  write waits 449 and 336 cycles. In the scrub run at seed 4, host writes
+  follow the patrol across two rows of bank 0 and wait up to 322.5 cycles
+  (runs r20 and r21). A bound for such traffic needs an admission rule per
+  bank, which the design does not have.
+* In gate-level simulation the synthesized and routed netlists fail the same
+  residency checks from all four power-up states, and pass every other check
+  of those runs.
+* The coverage and mutant runs need every bench run to pass, so they have no
+  figures for the changed RTL. On the frozen RTL they measured 99.9% of lines
+  and 99.6% of branches (r12), and caught 93.3% of all mutants and 90% of the
+  control mutants (r14).
+* Power and IR drop are figures of the frozen RTL (r12) until the workload
+  passes on the final netlist. They and every timing figure at an SRAM pin are
+  estimates until the SRAMs get views at SS and FF.
+* The DRC deck of the sign-off run covered 76 of the die's 378 windows, with no
+  violation, and left 56,119 markers in 14 rules that stock blocks also break
+  unjudged (sign-off of r22).
