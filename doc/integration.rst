@@ -264,15 +264,17 @@ rails on M1 and M2 and straps on M5 to M7.
 ==============================  ==================================  ======
 figure                          value                               run
 ==============================  ==================================  ======
-power, sustained workload, TT   116.2 mW                            r12
-supply current at 0.7 V         about 166 mA per rail               r12
-static IR drop, VSS             1.75% (12.3 mV), limit 3%           r12
+power, sustained workload, TT   119.1 mW                            r22
+supply current at 0.7 V         about 170 mA per rail               r22
+static IR drop, VDD             1.75% (12.3 mV), limit 3%           r22
+static IR drop, VSS             1.77% (12.4 mV), limit 3%           r22
 ==============================  ==================================  ======
 
-These figures are those of the frozen RTL. The sign-off of r22 could not
-measure power or IR drop, because its activity run, the sustained workload at
-seed 1 on the final netlist, fails the residency check of every write (see
-`Open items`_).
+The figures come from the sign-off command's power and IR groups on the r22
+layout. Their activity is the sustained workload at seed 2 on the routed
+netlist, because the workload at seed 1 fails its residency check on two
+writes (see `Open items`_). The worst drop of both rails lies at the data7
+SRAM of sc0.
 
 The drop is measured from the 12 M9 straps as ideal supplies, so the drop of
 the chip grid above them adds to it and belongs to the chip's budget. Both
@@ -370,15 +372,14 @@ Open items
   (runs r20 and r21). A bound for such traffic needs an admission rule per
   bank, which the design does not have.
 * In gate-level simulation the synthesized and routed netlists fail the same
-  residency checks from all four power-up states, and pass every other check
-  of those runs.
+  residency checks from all four power-up states.
 * The coverage and mutant runs need every bench run to pass, so they have no
   figures for the changed RTL. On the frozen RTL they measured 99.9% of lines
   and 99.6% of branches (r12), and caught 93.3% of all mutants and 90% of the
   control mutants (r14).
-* Power and IR drop are figures of the frozen RTL (r12) until the workload
-  passes on the final netlist. They and every timing figure at an SRAM pin are
-  estimates until the SRAMs get views at SS and FF.
+* Power and IR drop take their activity from the workload at seed 2. They and
+  every timing figure at an SRAM pin are estimates until the SRAMs get views at
+  SS and FF.
 * The DRC deck of the sign-off run covered 76 of the die's 378 windows, with no
   violation, and left 56,119 markers in 14 rules that stock blocks also break
   unjudged (sign-off of r22).
