@@ -261,3 +261,14 @@ adjusted capacity; area is standard-cell area in um2.
      - 91,481 synthesized / 117,067 routed
      - 18,228 (cells and taps)
      - `layout of the changed RTL <r22_layout.rst>`_
+   * - r23
+     - 2eba9b8
+     - whole recorded sign-off from a clean checkout, release 1.0: SIGNOFF OPEN (24 groups pass, 5 open on listed rows)
+     - +59.6
+     - 0
+     - +1.8 (shift, FF)
+     - not read
+     - 0
+     - 91,459 (sign-off count)
+     - 18,024
+     - `release 1.0 <release_1.0.rst>`_, `excerpt <r23_signoff.txt>`_

@@ -1,18 +1,16 @@
 name,figure,value
-salatiga_rse,bench_full_write_cycles,4.06
-salatiga_rse,bench_partial_write_cycles,9.49
-salatiga_rse,bench_residency_max_cycles,249
-salatiga_rse,cell_area_um2,16867.1
+salatiga_rse,bench_full_write_cycles,4.015
+salatiga_rse,cell_area_um2,18024.1
 salatiga_rse,core_area_um2,33310.6
 salatiga_rse,die_area_um2,35006.6
 salatiga_rse,excepted_endpoints,5606
 salatiga_rse,exceptions,15
-salatiga_rse,hold_slack_ns,0.003239
+salatiga_rse,hold_slack_ns,0.001814
 salatiga_rse,max_delays_ns,0.909
 salatiga_rse,multicycles,10
 salatiga_rse,period_ns,0.909
-salatiga_rse,power_mw,116.241
-salatiga_rse,setup_slack_ns,0.047793
-salatiga_rse,synth_cells,83490
-salatiga_rse,timed_endpoints,106998
-salatiga_rse,wire_length_um,858304
+salatiga_rse,power_mw,119.143
+salatiga_rse,setup_slack_ns,0.059598
+salatiga_rse,synth_cells,91459
+salatiga_rse,timed_endpoints,108102
+salatiga_rse,wire_length_um,939000

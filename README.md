@@ -68,7 +68,7 @@ Open, each with its figure and cause in `signoff/pending`:
 Figures name the run that gave them, and the run table in `runs/runs.rst`
 names each run's commit. Run r22 is the layout of the changed RTL (flow and RTL at commit b4a6263),
 and r23 the whole recorded sign-off run of release 1.0 on it, at commit
-28214ac. Paths through the SRAMs, power and IR drop
+2eba9b8. Paths through the SRAMs, power and IR drop
 rest on the SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | run |
