@@ -248,6 +248,16 @@ subchannel can take no more. It is 1 only when all of these hold:
 * in each subchannel, the entries below the occupancy limit (``MERGE_CTRL``)
   exceed the writes in the host pipeline, counting the one that could be
   accepted
+* in each subchannel, the entries in use plus the writes in the host pipeline
+  are fewer than 1.5 times the lines that the subchannel wrote to DRAM in the
+  last window of 128 clk_host cycles, or fewer than 8
+* while ``MERGE_CTRL`` bank rows is not 0: no bank of either subchannel holds
+  lines of more rows than bank rows, counting the entries in use and the
+  writes in the pipeline, and, in the cycle after a cycle with ready = 1, no
+  more than bank rows − 1 rows. The write that may have been accepted in that
+  cycle is not decoded yet and could go to any bank. At the reset value 1 the
+  port therefore takes at most one request every two cycles while any line is
+  held, and none while a bank holds lines of two rows
 * no read return or scrub return of either subchannel reserves the merge
   macros in the cycle in which a write accepted now would reach them (one
   cycle of ready = 0 per return that writes back)
@@ -256,7 +266,9 @@ subchannel can take no more. It is 1 only when all of these hold:
 
 At the planned maximum load, returns take up to one cycle in two, and the host
 port then still accepts the one partial write per four cycles that each
-subchannel can drain. The testbench must not assume ready in any cycle.
+subchannel can drain when bank rows is 0. The bank rows limit trades this rate
+for a bound on residency (specification, *Residency and occupancy*). The
+testbench must not assume ready in any cycle.
 
 Probe answer
 ------------
@@ -650,6 +662,9 @@ register      bits     access  reset                 meaning
 MERGE_CTRL    [6:0]    RW      MERGE_ENTRIES − 2     occupancy limit for host writes, per subchannel
 MERGE_CTRL    [15:8]   RW      192                   urgent age, clk_host cycles
 MERGE_CTRL    [18:16]  RW      2                     entries reserved for scrub
+MERGE_CTRL    [20:19]  RW      1                     bank rows: most rows of one bank that writes
+                                                     in the buffer may hold before the port
+                                                     closes; 0 sets no limit
 MERGE_STATUS  [6:0]    RO      0                     sc0 entries in use
 MERGE_STATUS  [14:8]   RO      0                     sc1 entries in use
 SCRUB_CTRL    [0]      RW      0                     patrol scrub on

@@ -316,7 +316,9 @@ entries in use plus the writes at the port and in H1 to H3 are fewer than the
 smaller of the occupancy limit and MERGE_ENTRIES less the scrub reserve. The
 port counts as a write whenever ready is 1, since its subchannel is unknown
 before H0. Ready is also 0 in the cycle after a return is announced (R1), so
-that no host write is in H3 when that return writes the macros.
+that no host write is in H3 when that return writes the macros. Two more
+conditions bound residency, the rate limit and the bank admission rule (see
+`Residency and occupancy`_).
 
 Merge entries
 -------------
@@ -762,76 +764,148 @@ lines, drops the merge hold while the buffer is at its occupancy limit, and
 holds a line's bank from its request to its stage read against open entries
 for another row of that bank. No WR then has to reopen its row.
 
-The bench measures 7.71 to 7.88 clk_host cycles per partial write at 12
-entries (workload seeds 1 to 5) and 4.90 to 4.97 at 64 (seeds 1 to 3), in the
-window that starts four refresh intervals after the buffer first fills. The
-bound is therefore not what limits the design. At 12 entries the data bus is
-busy 51% of the time, with 1.00 ACT per line, and the round trip of each of
-the 10 host entries sets the rate (W = L · c with L = 10 and a round trip of
-about 78 cycles). At 64 entries the bus is busy 81 to 83% and 2 to 3% of the
-writes reopen their row; the rest is lost to row changes in one bank, which
-take about 165 clk_dfi cycles (WR to PRE 56, PRE to ACT 20, ACT to RD 20 to
-60, RD to WR about 45). The target of 4.0 is missed at both sizes and stays a
-listed miss. Three schedule changes before this one (queue order, page policy,
-and drain with admission rules) are kept as trial patches with their run
-records.
+With the bank admission rule at its reset value of 1 (see `Residency and
+occupancy`_), the bench measures 11.4 to 12.6 clk_host cycles per partial
+write at 12 entries (workload seeds 1 to 5) and 11.9 to 12.5 at 64 (seeds 1
+to 3), run record r24. The rule holds the buffer to the lines that fit one
+row per bank, about ten for random addresses at either size, and the round
+trip of those lines sets the rate. With the rule off (bank rows 0) the
+schedule gives 7.71 to 7.88 at 12 entries and 4.90 to 4.97 at 64 (run r20).
+Then at 12 entries the data bus is busy 51% of the time, with 1.00 ACT per
+line, and the round trip of each of the 10 host entries sets the rate; at 64
+entries the bus is busy 81 to 83%, and the rest is lost to row changes in one
+bank, which take 142 clk_dfi cycles from ACT to ACT (ACT to RD 20, RD to WR
+about 46, WR to PRE 56, PRE to ACT 20). The target of 4.0 is missed at both
+sizes and stays a listed miss. Four schedule changes (queue order, page
+policy, drain with admission rules, and refresh and drain, which was taken)
+are kept as trial patches or in the RTL with their run records.
 
 Residency and occupancy
 =======================
 
 Little's law links the mean residency W (acceptance to DRAM WR, clk_host
-cycles), the mean occupancy L and the rate 1/c: W = L · c. The host offers
-faster than the bus can drain, so the buffer fills to its occupancy limit and
-W = L_lim · c. At c = 4.05 a limit of 62 (planned at 64 entries) gives 251
-cycles. With the 12 entries of this block the reset limit is 10, so the
-buffer fills at a lower rate and the throughput target cannot be met at this
-size (run records of the workload).
+cycles), the mean occupancy L and the rate 1/c: W = L · c. The longest
+residency exceeds the mean by the lines that one line finds ahead of it in its
+own bank, since a bank serves one row at a time and every row change costs
+142 clk_dfi cycles, 71 clk_host cycles. No drain order can shorten that: the
+lines ahead are older and have to be written too. Residency is therefore
+bounded at admission, by three rules on ``host_req_ready``.
 
-The target is on the longest residency, which exceeds the mean. Lines of one
-rank arrive over a whole pair of batches but are written within 4N clk_dfi
-cycles, so within a batch the oldest line waits about 6N clk_host cycles longer
-than the youngest, and the longest residency is about 3N above the mean:
+Bank admission
+--------------
 
-   W_max ≈ L_lim · c + 3N < 256, or L_lim < (256 − 3N) / c
+``MERGE_CTRL`` bank rows (reset 1) is the most rows of one bank that the
+lines in a subchannel's buffer and in H1 and H2 may hold when a write is
+accepted, so a newly accepted line finds at most that many other rows of its
+bank ahead of it. Ready is registered and the write on the port in a cycle
+with ready = 1 is not decoded until the next, so that write may add a row to
+any bank: after a cycle with ready = 1, ready stays 1 only while no bank holds
+more than bank rows − 1 rows. At bank rows 1 the port thus takes at most one
+request every two cycles while any line is held, and none while a bank holds
+lines of two rows. A row counts from the allocation of its first line to the
+stage read of its last. Lines of the row that a line finds are not counted
+against it, since they need no row change.
 
-=====  ======  ===========
-N      c(N)    L_lim below
-=====  ======  ===========
-8      4.19    55
-16     4.09    50
-31     4.05    40
-=====  ======  ===========
+A scrub claim waits while a host line that has had its RMW read, or has been
+selected for it, holds another row of the claim's bank. A scrub read there
+would close the line's row between its read and its WR, so that the WR opens
+the row again; in the scrub run at seed 4 this made host writes that follow
+the patrol wait up to 322.5 cycles (run r21).
 
-The sustained workload therefore sets ``MERGE_CTRL`` to the limit of its batch
-length. Both figures are measured over a steady-state window that opens four
-refresh intervals after occupancy first reaches its limit, so that refresh
-pulled in during the fill is spent, and lasts four more intervals.
+Bound at bank rows 1, in clk_dfi cycles with the timing registers' values:
 
-The longest wait of one line is set by the lines ahead of it in its own bank,
-since the bank is held from a line's request to its stage read. Each line to
-another row of the same bank adds one row change, about 165 clk_dfi cycles or
-83 clk_host cycles, and refresh adds at most one REFsb set between two engine
-CAS commands of the rank (tREFSBRD, 33 clk_dfi or 17 clk_host cycles). With
-k lines to other rows of its bank ahead of it, a line waits about
+==============================================  ======  ===========================
+term                                            cycles  note
+==============================================  ======  ===========================
+close of a finished row still open in the bank    76    WR to PRE 56, tRP 20
+one same-bank refresh                             143   tRFCsb; at most one, since
+                                                        a bank index is refreshed
+                                                        once in 2,145 cycles and
+                                                        never while its line is
+                                                        queued unless urgent
+one other row ahead                               142   ACT to ACT
+the line itself                                   66    ACT to RD 20, RD to WR 46
+data-bus waits of the two reads                   64    tWTR_L after another
+                                                        bank's WR, twice *(est.)*
+sum                                               491   245.5 clk_host cycles
+==============================================  ======  ===========================
 
-   W_max ≈ L · c + 83 k + 17 clk_host cycles *(est.)*
+The front of the line (port to H3, the 16-cycle merge hold, the drain pick and
+the queue, about 46 clk_dfi cycles) runs while the bank closes its old row and
+refreshes, so it adds nothing to the sum. The sum is 10.5 cycles under the
+bound of 256, a margin that rests on the estimate of the data-bus waits: the
+bound holds for any addresses while each of the two reads waits for at most
+one WR-to-RD turnaround and the host scheduler's offers leave the engine its
+slots. Offers with deadline 1 take every slot and are not covered (the
+refresh run).
 
-where L · c ≈ 10 · 7.8 = 78 is the mean residency at 12 entries. One such
-line gives about 178 cycles, which leaves about 78 for the batch order, and
-two give about 261. The bound of 256 therefore covers traffic in which a line finds at
-most one line to another row of its bank ahead of it.
+At bank rows 2 a line may find two other rows ahead, which adds 142 clk_dfi
+cycles (316.5 clk_host cycles in all), and no bound under 256 exists; the
+RMW error run at seed 3 waits 257 cycles there behind a same-bank refresh and
+two rows (run r24). At 0 the buffer admits any number of rows of one bank.
 
-The random lines of the sustained workload over both ranks and 32 banks meet
-this at seeds 2, 3 and 5 (193 to 245.5 cycles, run r20). At seeds 1 and 4 a
-few writes find two or three such lines and wait 270 to 280 cycles. The RMW
-error run concentrates its writes on 12 regions, so up to six rows of one bank
-are held at once (449 cycles), and in the scrub run host writes follow the
-patrol across two rows of bank 0 (322.5). Neither is covered by the bound,
-and no drain order can cover them: a bound for such traffic needs an admission
-rule per bank, which is not in the design. At 64 entries the mean residency
-alone is L_lim · c ≈ 50 · 4.9 = 245 cycles, so the longest exceeds 256; meeting
-it needs L_lim below (256 − 3N) / c, about 42 for N = 16 *(est.)*, at a
-throughput not measured. These misses are listed with their figures.
+Rate limit
+----------
+
+The mean W = L · c also has to stay well under 256 where a few rows per bank
+let L grow, at 64 entries. The buffer counts the lines it writes in each
+window of 128 clk_host cycles, and holds its occupancy, with the writes in
+the pipeline, under 1.5 times that count, that is under 192 cycles' worth of
+the rate it last achieved, or under 8 after an idle window. The limit follows
+the achieved rate, so it also holds when a workload concentrated on few banks
+drains slower than the planned rate. At 12 entries it binds only in the first
+window after an idle buffer, since ten lines drain in far less than 192
+cycles.
+
+Occupancy limit
+---------------
+
+``MERGE_CTRL`` occupancy limit stays as a fixed upper bound (reset
+MERGE_ENTRIES − 2); the entries above it are kept for scrub write-backs. The
+sustained workload sets it to 50 where the buffer has more entries, the limit
+under (256 − 3N) / c for rank batches of N = 16 at the planned rate, and keeps
+the reset value of 10 at 12 entries.
+
+Urgency
+-------
+
+An entry becomes urgent at ``MERGE_CTRL`` urgent age, 192 by default: 256
+less the longest drain once it is picked, one row change and one same-bank
+refresh (about 142 + 143 − 46 of front overlap, 120 clk_dfi or 60 clk_host
+cycles *(est.)*, rounded up to 64). Urgent entries go first in the drain and
+carry deadline 0 to the arbiter.
+
+Measured
+--------
+
+Every host write of every run except refresh and resets is checked against
+256, and every accepted write is checked against the bank rows limit
+(testbench, every write and bank rows). Run record r24, RTL:
+
+=================================  ============  ===================  =============
+run                                bank rows     cycles per partial   longest
+                                                 write                residency
+=================================  ============  ===================  =============
+workload seeds 1 to 5, 12 entries  1             11.43 to 12.61       164 to 184.5
+workload seeds 1 to 3, 64 entries  1             11.89 to 12.50       176.5 to 202.5
+RMW errors seeds 3 and 13          1                                  166.5, 139
+scrub seed 4                       1                                  208
+bank rows seeds 14 and 15          1                                  158, 192
+bank rows seeds 14 and 15          2                                  231, 239
+bank rows seeds 14 and 15          3                                  315, 275
+bank rows seeds 14 and 15          0                                  268.5, 319
+full writes seed 6, 64 entries     1                                  337
+=================================  ============  ===================  =============
+
+The bank rows part of the buffer-full run (also run alone as the bank rows
+test) sends 160 writes at each value to four rows of two banks in each
+subchannel. The full-write run at 64 entries puts every line of a bank
+in one row, so the bank rule does not act; the rate limit lets about 50 lines
+in, and a line waits up to 337 cycles. That run is a listed miss at 64
+entries: the rate limit bounds the mean, and at that occupancy the drain's
+order leaves the longest wait about 150 cycles above it. The sustained
+workload's window figure (``FIGURE residency_max_cycles``) opens four refresh
+intervals after occupancy first reaches its limit and lasts four more.
 
 Verification
 ============
@@ -855,6 +929,13 @@ sustained workload                          a partial write to a distinct line e
 every write                                 in every run but refresh and resets, a host
                                             write whose WR comes 256 clk_host cycles or
                                             more after acceptance fails the run
+bank rows                                   in every run but resets, a write accepted while
+                                            more other rows of its bank than ``MERGE_CTRL``
+                                            bank rows are pending fails the run; the bank
+                                            rows part of the buffer-full run sends writes to
+                                            four rows of two banks at bank rows 1, 2, 3 and
+                                            0, and fails if the pass at 0 never finds two
+                                            rows ahead
 merge spacing                               two writes to one line at every spacing from 0
                                             to 6 cycles around drain selection
 buffer full                                 MERGE_ENTRIES 12 and 64, no allocation without

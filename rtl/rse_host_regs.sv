@@ -20,6 +20,7 @@ module rse_host_regs #(
   output logic [6:0] occupancy_limit,
   output logic [7:0] urgent_age,
   output logic [2:0] scrub_reserve,
+  output logic [1:0] bank_rows,
   input  logic [1:0][6:0] occupancy,
 
   // scrubber
@@ -122,10 +123,12 @@ module rse_host_regs #(
       occupancy_limit <= LIMIT_RESET;
       urgent_age <= 8'd192;
       scrub_reserve <= 3'd2;
+      bank_rows <= 2'd1;
     end else begin
       occupancy_limit <= wdata_xq[6:0];
       urgent_age <= wdata_xq[15:8];
       scrub_reserve <= wdata_xq[18:16];
+      bank_rows <= wdata_xq[20:19];
     end
   end
 
@@ -253,7 +256,7 @@ module rse_host_regs #(
 
   always_comb begin
     case (word_xq)
-      MERGE_CTRL: read_data = {13'b0, scrub_reserve, urgent_age, 1'b0, occupancy_limit};
+      MERGE_CTRL: read_data = {11'b0, bank_rows, scrub_reserve, urgent_age, 1'b0, occupancy_limit};
       MERGE_STATUS: read_data = {17'b0, occupancy[1], 1'b0, occupancy[0]};
       SCRUB_CTRL: read_data = {scrub_interval, 6'b0, auto_mark, scrub_enable};
       SCRUB_POS: read_data = {1'b0, scrub_position};

@@ -13,6 +13,7 @@ module rse_merge_buffer
   input  logic [6:0] occupancy_limit,
   input  logic [7:0] urgent_age,
   input  logic [2:0] scrub_reserve,
+  input  logic [1:0] bank_rows,
   output logic [6:0] occupancy,
 
   // HOST PIPELINE
@@ -27,6 +28,7 @@ module rse_merge_buffer
   input  logic [63:0] h3_be,
   input  logic [511:0] h3_data,
   input  logic [2:0] inflight_writes,          // writes at the port and in H1 to H3
+  input  logic port_open,                      // host_req_ready: a request may be accepted now
   output logic accept_ok,
   output logic probe_hit,
 
@@ -58,6 +60,8 @@ module rse_merge_buffer
   localparam int N = MERGE_ENTRIES;
   localparam int IW = ENTRY_BITS;
   localparam int BATCH_LENGTH = 16;
+  localparam int RATE_WINDOW = 128;
+  localparam int RATE_FLOOR = 8;
   localparam int PAD = 2 ** $clog2(N);
 
   // SELECTION HELPERS
@@ -564,6 +568,106 @@ module rse_merge_buffer
 
   assign credit_ok = (credits != '0);
 
+  // BANK ADMISSION
+  // Every line in a bank waits for the row changes of the lines ahead of it there, about
+  // 71 clk_host cycles each, so the port admits no write that could find more than
+  // MERGE_CTRL bank rows (0: no limit) other rows of its bank in the buffer or in H1 and H2.
+  // A write on the port while ready is high is not decoded yet and may go to any bank, so
+  // ready stays high only while no bank holds more than bank rows - 1 rows, and opens
+  // again one cycle later once no bank holds more than bank rows.
+  localparam int M = N + 2;
+  localparam int RW = $clog2(M + 1);
+  logic [M-1:0] adm_valid;
+  logic [M-1:0][5:0] adm_bank;
+  logic [M-1:0][17:0] adm_row;
+  logic [M-1:0][M-1:0] same_bank;
+  logic [M-1:0][M-1:0] same_row;
+  logic [M-1:0] row_first;
+  logic [M-1:0][RW-1:0] row_count;
+  logic bank_room;
+  logic [RW-1:0] row_limit;
+  logic [N-1:0] reserving;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      adm_valid[i] = ~ent_free[i];
+      adm_bank[i] = ent_tag[i][30:25];
+      adm_row[i] = ent_tag[i][24:7];
+    end
+    adm_valid[N] = h1_valid & h1_write;
+    adm_bank[N] = h1_line[30:25];
+    adm_row[N] = h1_line[24:7];
+    adm_valid[N+1] = h2_valid & h2_write;
+    adm_bank[N+1] = h2_line[30:25];
+    adm_row[N+1] = h2_line[24:7];
+  end
+
+  for (genvar i = 0; i < M; i++) begin : g_adm_row
+    for (genvar j = 0; j < M; j++) begin : g_adm_col
+      if (j == i) begin : g_self
+        assign same_bank[i][j] = 1'b1;
+        assign same_row[i][j] = 1'b1;
+      end else if (j > i) begin : g_upper
+        assign same_bank[i][j] = (adm_bank[i] == adm_bank[j]);
+        assign same_row[i][j] = (adm_row[i] == adm_row[j]);
+      end else begin : g_lower
+        assign same_bank[i][j] = same_bank[j][i];
+        assign same_row[i][j] = same_row[j][i];
+      end
+    end
+  end
+
+  // The first valid line of each row of a bank stands for the row
+  always_comb begin
+    for (int j = 0; j < M; j++) begin
+      row_first[j] = adm_valid[j];
+      for (int i = 0; i < j; i++) begin
+        if (adm_valid[i] && same_bank[i][j] && same_row[i][j]) row_first[j] = 1'b0;
+      end
+    end
+  end
+
+  assign row_limit = RW'(bank_rows) - RW'(port_open);
+
+  always_comb begin
+    bank_room = 1'b1;
+    for (int i = 0; i < M; i++) begin
+      row_count[i] = '0;
+      for (int j = 0; j < M; j++) begin
+        row_count[i] = row_count[i] + RW'(row_first[j] & same_bank[i][j]);
+      end
+      if (adm_valid[i] && bank_rows != 2'd0 && (row_count[i] > row_limit)) bank_room = 1'b0;
+    end
+  end
+
+  // RATE LIMIT
+  // Little's law makes the mean residency the occupancy times the cycles per line, so the
+  // occupancy is also held to 192 cycles' worth of the rate achieved in the last window of
+  // 128 cycles (1.5 times the lines drained in it), with a floor that lets an idle buffer
+  // take a short burst.
+  logic [6:0] rate_cycle;
+  logic [7:0] rate_count;
+  logic [7:0] rate_limit;
+  logic [8:0] rate_scaled;
+
+  assign rate_scaled = 9'(rate_count) + 9'(rate_count[7:1]);
+
+  always_ff @(posedge clk_host) begin
+    if (rst_host) begin
+      rate_cycle <= '0;
+      rate_count <= '0;
+      rate_limit <= 8'(RATE_FLOOR);
+    end else begin
+      rate_cycle <= rate_cycle + 7'd1;
+      if (rate_cycle == 7'(RATE_WINDOW - 1)) begin
+        rate_count <= 8'(stage_valid);
+        rate_limit <= (rate_scaled > 9'(RATE_FLOOR)) ? ((rate_scaled > 9'd255) ? 8'd255 : rate_scaled[7:0]) : 8'(RATE_FLOOR);
+      end else begin
+        rate_count <= rate_count + 8'(stage_valid);
+      end
+    end
+  end
+
   // OCCUPANCY AND ACCEPTANCE
   logic [7:0] reserve_limit;
   logic [7:0] limit;
@@ -580,7 +684,7 @@ module rse_merge_buffer
   assign reserve_limit = 8'(N) - 8'(scrub_reserve);
   assign limit = (8'(occupancy_limit) < reserve_limit) ? 8'(occupancy_limit) : reserve_limit;
   assign committed = 8'(occupancy) + 8'(inflight_writes);
-  assign accept_ok = (committed < limit);
+  assign accept_ok = (committed < limit) & (committed < rate_limit) & bank_room;
 
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
@@ -594,7 +698,17 @@ module rse_merge_buffer
   logic scrub_conflict;
   logic scrub_room;
 
-  assign scrub_conflict = (|(scrub_match & ~ent_free)) | do_alloc | (h1_write_valid & (h1_line == scrub_req_addr));
+  // A scrub read to another row of a bank that a host line holds would close the line's row
+  // between its RMW read and its WR, so the claim waits for the line's stage read.
+  logic [N-1:0] scrub_bank_held;
+
+  for (genvar i = 0; i < N; i++) begin : g_scrub_held
+    assign scrub_bank_held[i] = reserving[i] & (ent_tag[i][30:25] == scrub_req_addr[30:25])
+                              & (ent_tag[i][24:7] != scrub_req_addr[24:7]);
+  end
+
+  assign scrub_conflict = (|(scrub_match & ~ent_free)) | do_alloc | (h1_write_valid & (h1_line == scrub_req_addr))
+                        | (|scrub_bank_held);
   assign scrub_room = (committed + 8'(accept_ok)) < 8'(N);
   assign claim_now = scrub_req_valid & ~scrub_conflict & scrub_room & credit_ok & (|ent_free);
 
@@ -617,7 +731,6 @@ module rse_merge_buffer
   logic [N-1:0] other_group;
   logic [N-1:0] class_urgent;
   logic [N-1:0] class_aged;
-  logic [N-1:0] reserving;
   logic [N-1:0] bank_busy;
   logic [N-1:0] class_interleave;
   logic [N-1:0] class_rank;
@@ -641,8 +754,7 @@ module rse_merge_buffer
     for (int i = 0; i < N; i++) begin
       bank_busy[i] = 1'b0;
       for (int j = 0; j < N; j++) begin
-        if (j != i && reserving[j] && ent_tag[j][30:25] == ent_tag[i][30:25]
-            && ent_tag[j][24:7] != ent_tag[i][24:7]) bank_busy[i] = 1'b1;
+        if (j != i && reserving[j] && same_bank[i][j] && !same_row[i][j]) bank_busy[i] = 1'b1;
       end
     end
   end

@@ -347,6 +347,7 @@ module salatiga_rse
   logic [6:0] occupancy_limit;
   logic [7:0] urgent_age;
   logic [2:0] scrub_reserve;
+  logic [1:0] bank_rows;
   logic [1:0][6:0] merge_occupancy;
   logic [1:0] wb_valid;
   logic [5:0] wb_entry;
@@ -373,6 +374,7 @@ module salatiga_rse
       .occupancy_limit(occupancy_limit),
       .urgent_age(urgent_age),
       .scrub_reserve(scrub_reserve),
+      .bank_rows(bank_rows),
       .occupancy(merge_occupancy[sc]),
       .h1_valid(h1_valid[sc]),
       .h1_write(h1_write),
@@ -385,6 +387,7 @@ module salatiga_rse
       .h3_be(h3_be),
       .h3_data(h3_data),
       .inflight_writes(inflight_writes[sc]),
+      .port_open(host_req_ready),
       .accept_ok(accept_ok[sc]),
       .probe_hit(probe_hit[sc]),
       .lreq_valid(lreq_valid[sc]),
@@ -559,6 +562,7 @@ module salatiga_rse
     .occupancy_limit(occupancy_limit),
     .urgent_age(urgent_age),
     .scrub_reserve(scrub_reserve),
+    .bank_rows(bank_rows),
     .occupancy(merge_occupancy),
     .scrub_enable(scrub_enable),
     .auto_mark(auto_mark),

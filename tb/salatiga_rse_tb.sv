@@ -224,7 +224,30 @@ module salatiga_rse_tb;
     int accept_cycle;
   } residency_watch_t;
 
+  // A write accepted while MERGE_CTRL bank rows is not 0 may find at most that many other rows
+  // of its bank pending. Pending is judged against the WR command with a slack of a few clk_dfi
+  // cycles, because the entry is freed at its stage read, a little before the command.
+  typedef struct {
+    logic [31:0] key;
+    int serial;
+    int accept_cycle;
+    int limit;                                   // -1: not judged, 0: judged without a limit
+  } accept_record_t;
+
+  localparam int BANK_ROWS_SLACK = 8;
+
   line_state_t lines[logic [31:0]];
+  accept_record_t accept_log[$];                 // accepted writes, oldest first
+  int accept_judged;                             // accept_log entries already judged
+  int wr_command_cycle[int];                     // WR command cycle of each landed write, by serial
+  int bank_rows_setting;                         // MERGE_CTRL bank rows as the bench last wrote it
+  int bank_rows_most;                            // most other rows found ahead of a judged write
+  int bank_rows_judged;
+  int bank_rows_pass_most;
+  real residency_pass_longest;
+  real residency_checked_longest;
+  real residency_unchecked_longest;
+  int writes_unchecked;
   residency_watch_t residency_watch[$];          // checked writes in order of acceptance
   bit residency_reported[int];
   host_write_t pending[logic [31:0]][$];
@@ -234,6 +257,7 @@ module salatiga_rse_tb;
   int covered_command[logic [31:0]];
   int last_accept[logic [31:0]];
   int last_write_command[logic [31:0]];
+  int wr_commands[2][$];                         // WR command cycles of the last 256 clk_host cycles
   int write_serial;
 
   // MARKS AND ERROR LOG
@@ -400,6 +424,14 @@ module salatiga_rse_tb;
     return a;
   endfunction
 
+  // Lines of one row in every bank, so that the bank admission rule never closes the port
+  function automatic line_address_t one_row_address();
+    line_address_t a;
+    a = random_address();
+    a.row = 18'h0A5A5;
+    return a;
+  endfunction
+
   function automatic void fail(input string text);
     string kind;
     failures++;
@@ -469,12 +501,54 @@ module salatiga_rse_tb;
   function automatic void residency(input logic [31:0] key, input host_write_t w, input int command_cycle);
     real value;
     value = (command_cycle - w.accept_cycle) / 2.0;
+    wr_command_cycle[w.serial] = command_cycle;
+    if (value > residency_pass_longest) residency_pass_longest = value;
+    if (residency_checked && value > residency_checked_longest) residency_checked_longest = value;
+    if (!residency_checked) begin
+      writes_unchecked++;
+      if (value > residency_unchecked_longest) residency_unchecked_longest = value;
+    end
     if (w.measured && value > residency_max) residency_max = value;
     if (value > residency_longest) residency_longest = value;
     if (residency_checked && value >= residency_bound && !residency_reported.exists(w.serial)) begin
       residency_reported[w.serial] = 1;
       fail($sformatf("write to %s accepted at cycle %0d got its WR at %0d, %0.1f clk_host cycles, bound %0d",
                      key_text(key), w.accept_cycle, command_cycle, value, residency_bound));
+    end
+  endfunction
+
+  // Each accepted write is judged once every WR command that could have freed a row ahead of it
+  // has been seen, that is the slack and the WR data latency after its acceptance.
+  function automatic void check_bank_rows();
+    accept_record_t w;
+    accept_record_t x;
+    bit rows[logic [17:0]];
+    bit done;
+    while (accept_judged < accept_log.size()) begin
+      w = accept_log[accept_judged];
+      if (cycle < w.accept_cycle + BANK_ROWS_SLACK + timing.t_wrlat + 16) break;
+      accept_judged++;
+      if (w.limit < 0) continue;
+      rows.delete();
+      for (int i = 0; i < accept_judged - 1; i++) begin
+        x = accept_log[i];
+        if (x.key[31:25] != w.key[31:25] || x.key[24:7] == w.key[24:7]) continue;
+        done = wr_command_cycle.exists(x.serial) && wr_command_cycle[x.serial] <= w.accept_cycle + BANK_ROWS_SLACK;
+        if (!done) rows[x.key[24:7]] = 1;
+      end
+      bank_rows_judged++;
+      if (rows.size() > bank_rows_most) bank_rows_most = rows.size();
+      if (rows.size() > bank_rows_pass_most) bank_rows_pass_most = rows.size();
+      if (w.limit > 0 && rows.size() > w.limit)
+        fail($sformatf("write to %s accepted at cycle %0d found %0d other rows of its bank pending, MERGE_CTRL bank rows %0d",
+                       key_text(w.key), w.accept_cycle, rows.size(), w.limit));
+    end
+    // Writes accepted 4,000 clk_dfi cycles before the next one to judge no longer count
+    while (accept_judged > 0 && accept_log.size() > 0 && accept_judged < accept_log.size()
+           && accept_log[0].accept_cycle < accept_log[accept_judged].accept_cycle - 4000) begin
+      if (wr_command_cycle.exists(accept_log[0].serial)) wr_command_cycle.delete(accept_log[0].serial);
+      void'(accept_log.pop_front());
+      accept_judged--;
     end
   endfunction
 
@@ -836,6 +910,7 @@ module salatiga_rse_tb;
         EVENT_READ: read_events[sc].push_back(e);
         EVENT_WRITE_COMMAND: begin
           last_write_command[key] = e.command_cycle;
+          wr_commands[sc].push_back(e.command_cycle);
           if (watched.exists(key)) line_writes[key].push_back(e.command_cycle);
         end
         EVENT_REFRESH: refresh_seen(sc, e);
@@ -864,8 +939,17 @@ module salatiga_rse_tb;
       if (!last_write_command.exists(key) || last_write_command[key] < last_accept[key]) count[key[31]]++;
     end
     for (int sc = 0; sc < 2; sc++) begin
+      int rate_bound;
       occupied[sc] = count[sc];
       if (count[sc] > occupancy_max[sc]) occupancy_max[sc] = count[sc];
+      // The rate limit of the last whole window of 128 clk_host cycles, which lies inside the
+      // last 256, plus one line whose WR is granted but not yet on the bus
+      while (wr_commands[sc].size() != 0 && wr_commands[sc][0] < cycle - 512) void'(wr_commands[sc].pop_front());
+      rate_bound = (3 * wr_commands[sc].size()) / 2;
+      if (rate_bound < 8) rate_bound = 8;
+      if (residency_checked && checks_armed && !host_in_reset() && count[sc] > rate_bound + 1)
+        fail($sformatf("sc%0d holds writes for %0d lines, over the rate limit %0d (1.5 times the %0d WRs of the last 256 clk_host cycles, at least 8)",
+                       sc, count[sc], rate_bound, wr_commands[sc].size()));
       if (occupancy_limit > 0 && count[sc] > occupancy_limit)
         fail($sformatf("sc%0d holds writes for %0d lines, over the occupancy limit %0d", sc, count[sc],
                        occupancy_limit));
@@ -932,6 +1016,7 @@ module salatiga_rse_tb;
       w.measured = window_open;
       pending[key].push_back(w);
       if (residency_checked) residency_watch.push_back('{key, w.serial, w.accept_cycle});
+      accept_log.push_back('{key, w.serial, w.accept_cycle, (test_name != "resets") ? bank_rows_setting : -1});
       newest_serial[key] = w.serial;
       last_accept[key] = cycle + 1;
       if (window_open && cycle + 1 < window_end) begin
@@ -1241,6 +1326,7 @@ module salatiga_rse_tb;
     check_phases();
     check_unknown_outputs();
     check_overdue();
+    check_bank_rows();
 
     // Outputs are judged only once the power-up reset has acted
     if (cycle <= 3) begin
@@ -2425,7 +2511,7 @@ module salatiga_rse_tb;
       occupancy_max[0] = 0;
       occupancy_max[1] = 0;
       for (int i = 0; i < 6 * occupancy_limit + 40; i++)
-        host_write(i % 5 == 4, random_address(), random_partial(), random_line());
+        host_write(i % 5 == 4, one_row_address(), random_partial(), random_line());
       while (host_queue.size() > 20) begin
         reg_read32(REG_MERGE_STATUS, status);
         if (int'(status[6:0]) > occupancy_limit || int'(status[14:8]) > occupancy_limit)
@@ -2435,7 +2521,9 @@ module salatiga_rse_tb;
       drain();
       $display("[%0d] occupancy limit %0d: at least %0d and %0d entries held", cycle, occupancy_limit,
                occupancy_max[0], occupancy_max[1]);
-      if (occupancy_max[0] < occupancy_limit - 2)
+      // The rate limit holds the occupancy to 1.5 times the lines drained in 128 cycles, at most
+      // 48 at one line every four cycles, so a limit above 40 is judged against 40
+      if (occupancy_max[0] < ((occupancy_limit > 40) ? 40 : occupancy_limit) - 2)
         fail($sformatf("sc0 never came near its occupancy limit %0d (at least %0d held)", occupancy_limit,
                        occupancy_max[0]));
       check_dram($sformatf("occupancy limit %0d", occupancy_limit));
@@ -2445,7 +2533,7 @@ module salatiga_rse_tb;
     occupancy_limit = HOST_ENTRIES;
     reg_write32(REG_MERGE_CTRL, {control[31:7], 7'd127});
     occupancy_max[0] = 0;
-    for (int i = 0; i < 6 * HOST_ENTRIES + 20; i++) host_write(0, random_address(), random_partial(), random_line());
+    for (int i = 0; i < 6 * HOST_ENTRIES + 20; i++) host_write(0, one_row_address(), random_partial(), random_line());
     while (host_queue.size() > 10) begin
       reg_read32(REG_MERGE_STATUS, status);
       if (int'(status[6:0]) > HOST_ENTRIES)
@@ -2458,6 +2546,52 @@ module salatiga_rse_tb;
     reg_write32(REG_MERGE_CTRL, control);
     occupancy_limit = 0;
     check_status_clean("full");
+    test_bank_rows();
+  endtask
+
+  // Writes concentrated on four rows of two banks in each subchannel, at every MERGE_CTRL bank rows
+  // value. The every-write residency check is armed only at 1, the value whose bound the
+  // specification derives; the others show what the limit buys.
+  task automatic test_bank_rows();
+    logic [31:0] control;
+    logic [17:0] rows[4];
+    int values[4];
+    int most;
+
+    values = '{1, 2, 3, 0};
+    for (int r = 0; r < 4; r++) rows[r] = 18'(random32());
+    reg_read32(REG_MERGE_CTRL, control);
+    for (int pass = 0; pass < 4; pass++) begin
+      bank_rows_setting = values[pass];
+      residency_checked = (values[pass] == 1);
+      reg_write32(REG_MERGE_CTRL, {control[31:21], 2'(values[pass]), control[18:0]});
+      bank_rows_pass_most = 0;
+      residency_pass_longest = 0;
+      for (int i = 0; i < 160; i++) begin
+        line_address_t a;
+        a.rank = 1'(random32());
+        a.bank = random_range(0, 1) ? 5'd9 : 5'd22;
+        a.row = rows[random_range(0, 3)];
+        a.col = 7'(random32());
+        host_write(random_range(0, 1), a, random_partial(), random_line());
+      end
+      drain();
+      wait_cycles(200);
+      most = bank_rows_pass_most;
+      if (residency_checked)
+        $display("[%0d] bank rows %0d: at most %0d other rows ahead of a write, longest residency %0.1f clk_host cycles, checked",
+                 cycle, values[pass], most, residency_pass_longest);
+      else
+        $display("[%0d] bank rows %0d: at most %0d other rows ahead of a write, longest residency %0.1f clk_host cycles, not checked",
+                 cycle, values[pass], most, residency_pass_longest);
+      check_dram($sformatf("bank rows %0d", values[pass]));
+    end
+    // The check is judged on the pass without a limit as well, where it must see more than one row
+    if (most < 2) fail($sformatf("without a bank limit no write found more than %0d other rows ahead, so the traffic does not test the limit", most));
+    reg_write32(REG_MERGE_CTRL, control);
+    bank_rows_setting = 1;
+    residency_checked = 1;
+    check_status_clean("bank_rows");
   endtask
 
   // Register reset values, access rules and domain resets
@@ -2479,8 +2613,8 @@ module salatiga_rse_tb;
     reg_expect(REG_SC1_STATUS, 32'h1F, 0, "SC1_STATUS queue occupancy");
     reg_read32(REG_MERGE_CTRL, control);
     $display("MERGE_CTRL reset value %h: occupancy limit %0d", control, control[6:0]);
-    if (control[6:0] != 7'(HOST_ENTRIES) || control[15:8] != 8'd192 || control[18:16] != 3'd2)
-      fail($sformatf("MERGE_CTRL reset value %h, expected occupancy limit %0d, urgent age 192, scrub reserve 2",
+    if (control[6:0] != 7'(HOST_ENTRIES) || control[15:8] != 8'd192 || control[18:16] != 3'd2 || control[20:19] != 2'd1)
+      fail($sformatf("MERGE_CTRL reset value %h, expected occupancy limit %0d, urgent age 192, scrub reserve 2, bank rows 1",
                      control, HOST_ENTRIES));
     reg_expect(REG_MERGE_STATUS, 32'h7F7F, 0, "MERGE_STATUS reset value");
     reg_expect(REG_SCRUB_CTRL, 32'hFFFF_FF03, {24'd4096, 8'h00}, "SCRUB_CTRL reset value");
@@ -2524,6 +2658,11 @@ module salatiga_rse_tb;
     reg_expect(REG_IRQ_ENABLE, 32'hF, 32'hA, "IRQ_ENABLE read-back");
     reg_write32(REG_MERGE_CTRL, {control[31:16], 8'd100, 1'b0, 7'd20});
     reg_expect(REG_MERGE_CTRL, 32'hFF7F, {16'd0, 8'd100, 1'b0, 7'd20}, "MERGE_CTRL read-back");
+    for (int v = 0; v < 4; v++) begin
+      reg_write32(REG_MERGE_CTRL, {control[31:21], 2'(v), control[18:16], 8'd100, 1'b0, 7'd20});
+      reg_expect(REG_MERGE_CTRL, 32'hFFE0_0000 | 32'h18_0000, {11'd0, 2'(v), 19'd0}, $sformatf("MERGE_CTRL bank rows %0d", v));
+    end
+    reg_write32(REG_MERGE_CTRL, {control[31:16], 8'd100, 1'b0, 7'd20});
 
     // Read-only registers ignore writes
     reg_write32(REG_ID, 32'h0);
@@ -2750,6 +2889,7 @@ module salatiga_rse_tb;
       "full": test_full();
       "regs": test_regs();
       "resets": test_resets();
+      "bank_rows": test_bank_rows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2795,6 +2935,13 @@ module salatiga_rse_tb;
     reg_rdata_last = 0;
     reg_irq_last = 0;
     write_serial = 0;
+    accept_judged = 0;
+    residency_checked_longest = 0;
+    residency_unchecked_longest = 0;
+    writes_unchecked = 0;
+    bank_rows_setting = 1;
+    bank_rows_most = 0;
+    bank_rows_judged = 0;
     auto_mark = 0;
     expected_corrected = 0;
     expected_uncorrectable = 0;
@@ -2914,10 +3061,16 @@ module salatiga_rse_tb;
 
     run_test();
 
-    if (residency_checked)
+    if (residency_checked && residency_unchecked_longest > 0)
+      $display("residency: longest %0.1f clk_host cycles over %0d checked writes, checked against %0d; %0.1f among %0d writes of phases not checked",
+               residency_checked_longest, writes_landed - writes_unchecked, residency_bound, residency_unchecked_longest,
+               writes_unchecked);
+    else if (residency_checked)
       $display("residency: longest %0.1f clk_host cycles over %0d writes, checked against %0d", residency_longest,
                writes_landed, residency_bound);
     else $display("residency: longest %0.1f clk_host cycles, not checked: %s", residency_longest, residency_exemption);
+    $display("bank rows: at most %0d other rows of a bank pending ahead of an accepted write, %0d writes judged",
+             bank_rows_most, bank_rows_judged);
     if (u_dram0.error_count + u_dram1.error_count != 0) failures += u_dram0.error_count + u_dram1.error_count;
     $display("[%0d] %s: %0d host accepts, %0d writes landed, %0d engine reads, grants %0d/%0d of %0d/%0d offers",
              cycle, test_name, host_accepts, writes_landed, reads_seen, grants[0], grants[1], offers_made[0],
