@@ -75,18 +75,34 @@ repair_timing -hold -hold_margin 6 -max_buffer_percent 30
 pad_hold_ends
 set_dont_use $hold_cells
 
-set locked {}
+# Legalizes the cells that are new or changed since the snapshot, with every other cell locked
+proc legalize_changed {block masters} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+legalize_changed $block $masters
+
+# Legalization can move a hold buffer away from its end in a dense region, so that the weak cell
+# drives a long wire over the slew limit (up to 474 ps against 320 at SS on the layout of r24).
+# The limits are therefore repaired again on the legal placement, and only what this adds or
+# resizes is legalized once more.
+set masters [dict create]
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+repair_design -slew_margin 10 -cap_margin 10
+legalize_changed $block $masters
 global_route -end_incremental
 
 # REROUTE AND FILL
