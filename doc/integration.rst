@@ -28,73 +28,15 @@ each table runs along its edge from west to east or from south to north. Inside
 a group the bits are where the pin placer put them next to their logic, not in
 index order, so the abstract LEF is the reference for every pin's position.
 
-The PHY abuts the south edge, which has 717 pins on M5. Its data columns are
-in device order 0, 1, 2, 3, 8, 9, 4, 5, 6, 7, and each holds 64 pins, 16 bits
-each of ``dfi0_wrdata``, ``dfi0_rddata``, ``dfi1_wrdata`` and ``dfi1_rddata``.
+The PHY abuts the south edge. Its data columns are in device order 0, 1, 2, 3,
+8, 9, 4, 5, 6, 7, and each holds 64 pins, 16 bits each of ``dfi0_wrdata``,
+``dfi0_rddata``, ``dfi1_wrdata`` and ``dfi1_rddata``. On the north edge each
+device column holds its 64 bits of ``host_req_data`` and its 8 bits of
+``host_req_be``, and the slot ports and host control sit between devices 3 and
+4. The tables below are generated from the abstract LEF of the current layout
+(``make pin-table``); a device's group is its bits in every beat or word.
 
-===============  =====  ===========================================================
-x (um)           pins   contents
-===============  =====  ===========================================================
-52.0 to 58.1     64     device 0 data
-74.7 to 80.7     64     device 1 data
-97.5 to 103.5    64     device 2 data
-120.1 to 126.2   64     device 3 data
-126.3 to 133.5   62     ``address_p0[10:0]``, ``address_p1``, ``cs_p0``, ``cs_p1``
-                        and ``rddata_en`` of both subchannels
-142.8 to 148.8   64     device 8 data
-148.9            1      ``clk_dfi``
-164.2 to 171.6   78     device 9 data, with ``wrdata_en``, ``rddata_valid`` and
-                        ``address_p0[13:11]`` of both subchannels
-176.7 to 194.3   64     device 4 data
-198.3 to 217.0   64     device 5 data
-217.1 to 239.7   64     device 6 data
-239.8 to 261.1   64     device 7 data
-===============  =====  ===========================================================
-
-The north edge has 764 pins on M5. Each device column holds its 64 bits of
-``host_req_data`` and its 8 bits of ``host_req_be``, and the slot ports and
-host control sit between devices 3 and 4, where the two groups overlap from
-139.3 to 144.1 um.
-
-===============  =====  ===========================================================
-x (um)           pins   contents
-===============  =====  ===========================================================
-51.3 to 58.1     72     device 0 host data and byte enables
-61.0 to 80.7     72     device 1
-82.8 to 103.5    72     device 2
-103.6 to 126.2   72     device 3
-126.3            1      ``phase_host``
-126.3 to 144.1   142    ``slot0_*`` and ``slot1_*``
-139.3 to 171.6   45     ``host_req_valid``, ``host_req_ready``, ``host_req_addr``,
-                        ``host_req_write``, ``host_hit_valid``, ``host_hit``
-171.7 to 194.3   72     device 4
-194.4 to 217.0   72     device 5
-217.1 to 239.7   72     device 6
-239.8 to 260.1   72     device 7
-===============  =====  ===========================================================
-
-The west edge has 88 pins on M4.
-
-===============  =====  ===========================================================
-y (um)           pins   contents
-===============  =====  ===========================================================
-14.1 to 21.3     50     ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-109.3 to 112.8   38     ``reg_ack``, ``reg_rdata``, ``reg_irq``, ``phase_reg``
-                        (109.3), ``rst_dfi_n`` (109.9), ``rst_host_n`` (110.0),
-                        ``rst_reg_n`` (110.1)
-===============  =====  ===========================================================
-
-The east edge has 35 pins on M4.
-
-===============  =====  ===========================================================
-y (um)           pins   contents
-===============  =====  ===========================================================
-2.5 to 10.9      13     ``scan_in`` of chains 1 to 4 and 6 to 14
-17.8             1      ``scan_clk``
-20.7 to 31.6     3      ``scan_in`` of chains 5, 15 and 0
-48.2             1      ``test_mode``
-64.0 to 66.8     17     ``scan_en``, ``scan_out[15:0]``
-===============  =====  ===========================================================
+.. include:: pin_table.rst
 
 Clocks
 ======

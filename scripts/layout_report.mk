@@ -72,3 +72,9 @@ layout-report-bad-inputs:
 	    echo "layout_summary wrote a summary without the placed area"; exit 1; fi
 	grep '^layout_summary FAIL: no report .*missing_area.txt' $(REPORT_DIR)/bad_summary.log
 	@echo "layout-report-bad-inputs: every report stops on its missing input"
+
+# PIN TABLE
+# The pin table of the integration notes, generated from the abstract LEF in views/
+.PHONY: pin-table
+pin-table: views/$(DESIGN).lef scripts/pin_table.py
+	python3 scripts/pin_table.py views/$(DESIGN).lef doc/pin_table.rst
