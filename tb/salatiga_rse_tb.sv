@@ -257,6 +257,7 @@ module salatiga_rse_tb;
   int covered_command[logic [31:0]];
   int last_accept[logic [31:0]];
   int last_write_command[logic [31:0]];
+  int line_rd_count[logic [31:0]];               // RD commands of each line
   int wr_commands[2][$];                         // WR command cycles of the last 256 clk_host cycles
   int write_serial;
 
@@ -907,7 +908,11 @@ module salatiga_rse_tb;
       end
       key = line_key(sc, e.address);
       case (e.kind)
-        EVENT_READ: read_events[sc].push_back(e);
+        EVENT_READ: begin
+          read_events[sc].push_back(e);
+          if (line_rd_count.exists(key)) line_rd_count[key]++;
+          else line_rd_count[key] = 1;
+        end
         EVENT_WRITE_COMMAND: begin
           last_write_command[key] = e.command_cycle;
           wr_commands[sc].push_back(e.command_cycle);
@@ -1775,6 +1780,30 @@ module salatiga_rse_tb;
     drain();
     check_dram("mixed writes and probes");
 
+    // Two writes that fill a line in consecutive cycles from an idle buffer: the second one's
+    // mask merges the first one's, which the mask macro cannot show yet, so the line is full
+    // and goes out without an RMW read
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] key;
+      int reads_before;
+      logic [63:0] low;
+      sc = i & 1;
+      a = random_address();
+      key = line_key(sc, a);
+      reads_before = line_rd_count.exists(key) ? line_rd_count[key] : 0;
+      low = {32'h0, random32()} | 64'h1;
+      host_write(sc, a, low, random_line());
+      host_write(sc, a, ~low, random_line());
+      wait_host_sent();
+      drain();
+      if (!last_accept.exists(key) || !last_write_command.exists(key))
+        fail($sformatf("back-to-back fill of %s: the writes did not reach DRAM", key_text(key)));
+      else if ((line_rd_count.exists(key) ? line_rd_count[key] : 0) != reads_before)
+        fail($sformatf("back-to-back fill of %s: the line filled by two writes in consecutive cycles had an RMW read",
+                       key_text(key)));
+    end
+    check_dram("back-to-back fills");
+
     // Probes of lines whose entries the drain has closed
     for (int i = 0; i < 24; i++) begin
       sc = i & 1;
@@ -2356,6 +2385,44 @@ module salatiga_rse_tb;
     if (effective < trials / 2)
       fail($sformatf("slot_pre_after_rtp: only %0d of %0d PREs were granted tRTP after their RD", effective, trials));
 
+    // slot_pre_after_act: in every bank of both subchannels, an offered PRE two cycles after an
+    // offered ACT must wait for tRAS, which each bank's own precharge timer enforces
+    effective = 0;
+    trials = 0;
+    slot_watch = 1;
+    for (int b = 0; b < 64; b++) begin
+      for (int sc = 0; sc < 2; sc++) begin
+        offer_t activate;
+        offer_t gap;
+        offer_t precharge;
+        bit r;
+        r = 1'(b >> 5);
+        if (bank_is_open(sc, r, 5'(b))) close_bank(sc, r, 5'(b));
+        activate = slot_command(2'd0, r, 5'(b), 18'd3);
+        gap = activate;
+        gap.valid = 0;
+        gap.tag = 0;
+        precharge = slot_command(2'd2, r, 5'(b), 0);
+        scripted[sc].push_back(activate);
+        scripted[sc].push_back(gap);
+        scripted[sc].push_back(precharge);
+        wait_cycles(12);
+        trials++;
+        if (!granted_tag.exists(activate.tag)) continue;
+        effective++;
+        if (granted_tag.exists(precharge.tag) && grant_cycle[precharge.tag] - grant_cycle[activate.tag] < timing.t_ras)
+          fail($sformatf("slot_pre_after_act: sc%0d PRE of rank %0d bank %0d granted %0d cycles after its ACT, tRAS %0d",
+                         sc, r, b % 32, grant_cycle[precharge.tag] - grant_cycle[activate.tag], timing.t_ras));
+        if (bank_is_open(sc, r, 5'(b))) close_bank(sc, r, 5'(b));
+      end
+    end
+    slot_watch = 0;
+    slot_taken[0].delete();
+    slot_taken[1].delete();
+    $display("[%0d] slot_pre_after_act: %0d of %0d ACTs granted, every PRE after tRAS", cycle, effective, trials);
+    if (effective < trials / 2)
+      fail($sformatf("slot_pre_after_act: only %0d of %0d ACTs were granted", effective, trials));
+
     // Leave every bank closed for the reset timing
     for (int sc = 0; sc < 2; sc++)
       for (int r = 0; r < 2; r++)
@@ -2586,6 +2653,24 @@ module salatiga_rse_tb;
                  cycle, values[pass], most, residency_pass_longest);
       check_dram($sformatf("bank rows %0d", values[pass]));
     end
+    // Two rows in every bank of both subchannels and ranks, at bank rows 0, so that every bank
+    // timer closes a row right after a WR
+    reg_write32(REG_MERGE_CTRL, {control[31:21], 2'd0, control[18:0]});
+    bank_rows_setting = 0;
+    residency_checked = 0;
+    for (int b = 0; b < 128; b++) begin
+      line_address_t a;
+      a.rank = 1'(b >> 5);
+      a.bank = 5'(b);
+      a.col = 7'(random32());
+      a.row = 18'(random32());
+      host_write(b >= 64, a, random_partial(), random_line());
+      a.row = a.row ^ 18'h2A5A5;
+      host_write(b >= 64, a, random_partial(), random_line());
+    end
+    drain();
+    check_dram("two rows in every bank");
+
     // The check is judged on the pass without a limit as well, where it must see more than one row
     if (most < 2) fail($sformatf("without a bank limit no write found more than %0d other rows ahead, so the traffic does not test the limit", most));
     reg_write32(REG_MERGE_CTRL, control);
