@@ -938,6 +938,9 @@ bank rows                                   in every run but resets, a write acc
                                             rows ahead
 merge spacing                               two writes to one line at every spacing from 0
                                             to 6 cycles around drain selection
+back-to-back fill                           two writes that fill a line in consecutive cycles
+                                            from an idle buffer: the line goes out without
+                                            an RMW read
 buffer full                                 MERGE_ENTRIES 12 and 64, no allocation without
                                             a free entry
 entry reuse                                 full write, drain, then a partial write that
@@ -963,7 +966,8 @@ queue                                       queue never empty while the drain ha
                                             lines; PRE and ACT requested early
 slot                                        offers against refresh and engine commands on
                                             one bank; every issued command legal; a PRE
-                                            granted exactly tRTP after its RD
+                                            granted exactly tRTP after its RD; in every
+                                            bank, no PRE before tRAS after its ACT
 refresh                                     postponed and pulled-in counts within four in
                                             both modes; idle refreshes exactly tREFI apart
                                             once four are pulled in; urgent refresh holds
@@ -1040,12 +1044,18 @@ bench now catches four of them:
 
 The gate-level workload once gave 278 cycles from one of four power-up
 states. The cause was the bench's own count of clk_host edges while the
-power-up reset was held, and no register of the block (run r18). Since every
-write is checked, workload seed 1 fails without a mutant (run r20), so the
-mutant run of the sign-off command has no passing bench to judge mutants by.
-The survivors below are those of run r14.
+power-up reset was held, and no register of the block (run r18).
 
-Four survive and stay listed here until a test catches them:
+The admission rule of run r24 made the residency check too loose to catch the
+command queue's CAS preference, and the draw of the changed RTL brought two
+more survivors. Two new checks catch those:
+
+* the H4 mask bypass, by a line that two writes fill in consecutive cycles
+  from an idle buffer, which must go out without an RMW read;
+* the precharge timer of one bank, by a PRE offered two cycles after an
+  offered ACT in every bank of both subchannels, which must wait for tRAS.
+
+Five survive and stay listed here until a test catches them:
 
 * the write-1-to-clear of the missing-data bits, which no input can provoke,
   since write data only goes missing inside the block. A host-domain reset
@@ -1057,28 +1067,36 @@ Four survive and stay listed here until a test catches them:
   ``make bench-crossings`` catch it (every resets run fails), but they read
   registers inside the block and so are not part of the sign-off bench, whose
   mutant run still counts it as a survivor;
-* the urgent-refresh hold of an engine command stuck off for one bit of its
-  rank. The queue removes a held rank's commands from its ready bits one cycle
-  later, so the arbiter's hold only matters for a pick made in the first two
-  cycles of urgency, and the bench learns of urgency only from the status
-  register, many cycles later;
-* the reset value of one tFAW counter, which counts down within two cycles of
-  the reset, before a third ACT to its rank can be issued, so the change is
-  invisible at the ports.
+* the command queue's preference for CAS commands of the batch direction,
+  stuck off. At bank rows 1 the round trip of about ten lines sets the rate,
+  so the extra turnarounds slow the schedule without breaking a bound that
+  the bench checks; this specification gives no bound on turnarounds;
+* the clear of one rank's refresh flag by an engine WR, so that only an RD
+  lets an owed refresh take its next set. The flag is also cleared whenever
+  the rank's queue runs empty, which at bank rows 1 happens often, so
+  postponement stays within four and no port shows the change;
+* (control draw) the urgent-refresh hold of an engine command stuck off for
+  one bit of its rank. The queue removes a held rank's commands from its ready
+  bits one cycle later, so the arbiter's hold only matters for a pick made in
+  the first two cycles of urgency, and the bench learns of urgency only from
+  the status register, many cycles later.
 
 RTL freeze
 ==========
 
 The RTL was frozen at the state of commit ea0483c, with 12 merge entries and
 the outline derived in `Outline`_. From then on an RTL change needs a reason
-from a report, a review or a failing test. Two changes have been made since,
+from a report, a review or a failing test. Three changes have been made since,
 each for such a reason:
 
 * refresh that yields the rank to queued engine requests, and a drain with age
   order, rank batches of 16 and a bank hold (run r20), at the measured causes
   of the throughput and residency misses (see `Throughput bound`_);
 * the auto-mark forward of the marks table (run r21), for a bench case that
-  failed on the frozen RTL.
+  failed on the frozen RTL;
+* the bank admission rule, the rate limit and the scrub claim's wait for a
+  held row (run r24), for the residency misses of four bench runs at 12
+  entries and every run at 64 (see `Residency and occupancy`_).
 
 Synthesis and the layout were run again from the changed RTL, inside the
 outline, which stays fixed.
