@@ -9,15 +9,18 @@ the chip grid's M8 and M9 straps drawn over it. These notes give what the chip
 needs to place, clock, reset, time, power and test it. Port protocols are in
 *Salatiga-RSE: the interface*.
 
-The current layout is that of run r22 (commit b4a6263). It holds the RTL with
-the two changes made after the freeze. Refresh yields the rank to queued engine
-requests, and the drain picks the oldest entry, forms rank batches and holds a
-line's bank against lines to other rows of it (run r20). The marks table
-forwards an auto-mark that is not yet written to the next line of its region
-(run r21). The layout was run again from synthesis inside the same outline.
-Figures marked r22 are read from that layout (*Runs*, record r22), and figures
-marked "sign-off of r22" come from the sign-off run on it. The views in
-``views/`` are built from the same layout.
+The current layout is that of run r24. It holds the RTL with the three changes
+made after the freeze. Refresh yields the rank to queued engine requests, and
+the drain picks the oldest entry, forms rank batches and holds a line's bank
+against lines to other rows of it (run r20). The marks table forwards an
+auto-mark that is not yet written to the next line of its region (run r21).
+The port admits a write only while no bank holds lines of more rows than
+``MERGE_CTRL`` bank rows (reset 1), holds the buffer's occupancy to the rate it
+last achieved, and a scrub claim waits for a held row (run r24). The layout was
+run again from synthesis inside the same outline. Figures marked r24 are read
+from that layout (*Runs*, record r24), and figures marked "sign-off of r24"
+come from the sign-off run on it. The views in ``views/`` are built from the
+same layout.
 
 Pins
 ====
@@ -51,26 +54,28 @@ must stay one group at the chip level, with no clock groups or false paths
 among them.
 
 Insertion is the largest arrival at register clock pins from the ``clk_dfi``
-pin, in the functional mode (r22, project clock report).
+pin, in the functional mode (r24, project clock report).
 
 ==========  ========  =========================  ==========================  =========
 clock       period    insertion at SS            insertion at FF             limit
 ==========  ========  =========================  ==========================  =========
-clk_dfi     909 ps    343.0 ps                   206.6 ps                    380 ps
-clk_host    1818 ps   347.6 ps, SRAMs 364.3 ps   219.1 ps, SRAMs 222.5 ps    450 ps
-clk_reg     3636 ps   313.1 ps                   181.5 ps                    450 ps
+clk_dfi     909 ps    352.7 ps                   214.7 ps                    380 ps
+clk_host    1818 ps   358.4 ps, SRAMs 375.1 ps   234.0 ps, SRAMs 230.8 ps    450 ps
+clk_reg     3636 ps   331.2 ps                   193.4 ps                    450 ps
 scan_clk    10 ns     shift mode only
 ==========  ========  =========================  ==========================  =========
 
-Skew inside a domain is at most 44.7 ps at SS and 25.8 ps at FF, and between
-crossing flops at most 30.9 ps at SS and 35.1 ps at FF (r22). The SRAM figures
+Skew inside a domain is at most 59.9 ps at SS (clk_host, whose SRAM pins are
+clocked up to 60 ps after its earliest flops, against a limit of 60) and 40.5
+ps at FF, and between crossing flops at most 25.5 ps at SS and 29.9 ps at FF
+(r24). The SRAM figures
 rest on the SRAMs' typical-only views. The Liberty views include these
 insertions in their arcs, and the chip's tree must allow for them.
 
 A timed simulation of the divided edges on the extracted layout, with each
 reset pin asserted in turn, passes at SS and FF. It finds every clk_host edge
-within -5.9 to +36.6 ps of its root edge at SS and +2.7 to +24.6 ps at FF, and
-at most 28.9 ps (SS) and 31.9 ps (FF) of skew at a crossing pair (r22).
+within -1.8 to +55.2 ps of its root edge at SS and +4.6 to +37.8 ps at FF, and
+at most 14.8 ps (SS) and 21.2 ps (FF) of skew at a crossing pair (r24).
 
 The phase outputs tell logic outside which clk_dfi edges are divided edges.
 Both are registered clk_dfi outputs with a budget of 450 ps.
@@ -88,13 +93,13 @@ chip launches host port inputs on the clk_dfi edges that end a ``phase_host``
 cycle and register port inputs on those that end a ``phase_reg`` cycle, and
 captures the outputs on the same edges. In the Liberty views the two outputs
 follow ``clk_dfi`` by these delays, at the smallest slew and load of their
-tables (r22):
+tables (r24):
 
 ==============  ====================  ====================
 output          SS                    FF
 ==============  ====================  ====================
-``phase_host``  464.78 to 479.66 ps   270.68 to 273.19 ps
-``phase_reg``   439.24 to 446.2 ps    252.8 to 254.06 ps
+``phase_host``  456.28 to 466.52 ps   261.74 to 264.31 ps
+``phase_reg``   442.69 to 448.3 ps    249.86 to 251.04 ps
 ==============  ====================  ====================
 
 Crossings inside the block
@@ -119,9 +124,9 @@ clk_host, clk_reg   launch only in phase_reg_host   2, start    1, start
                     cycles
 ==================  ==============================  ==========  ==========
 
-The worst slack in the report is +297.3 ps setup (clk_dfi to clk_reg) and
-+32.4 ps hold (clk_host to clk_dfi) at SS, and +555.0 ps setup (clk_dfi to
-clk_reg) and +19.0 ps hold (clk_host to clk_dfi) at FF (r22). No synchronizer
+The worst slack in the report is +284.4 ps setup (clk_dfi to clk_reg) and
++52.7 ps hold (clk_host to clk_dfi) at SS, and +553.9 ps setup (clk_dfi to
+clk_reg) and +10.5 ps hold (clk_dfi to clk_host) at FF (r24). No synchronizer
 sits among the three clocks, so the chip's crossing check should treat them as
 one synchronous group and look only at the three reset pins.
 
@@ -267,18 +272,18 @@ Scan
 ====
 
 Full scan has 16 chains, each inside one clock domain. Chain *i* runs from
-``scan_in[i]`` to ``scan_out[i]`` (r22):
+``scan_in[i]`` to ``scan_out[i]`` (r24):
 
 ==========  =========  ===============
 chains      domain     flops per chain
 ==========  =========  ===============
-0 to 4      clk_host   1,793 or 1,794
+0 to 4      clk_host   1,803
 5 to 14     clk_dfi    1,623 or 1,624
 15          clk_reg    140
 ==========  =========  ===============
 
 The scan flops have only an inverting output, so a chain inverts from flop to
-flop. A shift takes 1,794 scan_clk cycles. Each ``scan_out`` is gated by
+flop. A shift takes 1,803 scan_clk cycles. Each ``scan_out`` is gated by
 ``test_mode`` and is low in the functional mode.
 
 To enter shift, the tester sets ``test_mode`` to 1 and then ``scan_en`` to 1.

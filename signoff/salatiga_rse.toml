@@ -55,10 +55,9 @@ names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_a
 reason = "the byte offset within a 64-byte line and the two address bits above the DRAM address map are not decoded"
 
 # POWER
-# The activity comes from the sustained workload at seed 2. Seed 1, the workload of the bench list,
-# fails its residency check on two writes (a listed miss), and power takes no failing run.
+# The activity comes from the sustained workload at seed 1, the workload of the bench list.
 [power]
-workload = "+test=workload +seed=2"
+workload = "+test=workload +seed=1"
 
 # BENCH
 
