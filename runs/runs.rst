@@ -272,3 +272,14 @@ adjusted capacity; area is standard-cell area in um2.
      - 91,459 (sign-off count)
      - 18,024
      - `release 1.0 <release_1.0.rst>`_, `excerpt <r23_signoff.txt>`_
+   * - r24
+     - 1755788
+     - bank admission rule, rate limit and scrub hold in the RTL; synthesis to GDS at the frozen outline, slew repaired again after the ECO's legalization; timed edge simulation
+     - +54.5
+     - 0
+     - +6.0 (shift, FF)
+     - 22 (free tracks)
+     - 0
+     - 94,039 synthesized / 120,420 routed
+     - 18,538 (cells and taps)
+     - `bank admission <r24_bank_admission.rst>`_, `layout summary <r24_layout_summary.txt>`_, `worst paths <r24_worst_paths.txt>`_, `edge simulation <r24_edge_sim.txt>`_
