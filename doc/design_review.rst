@@ -200,7 +200,7 @@ Later changes
    * - C10
      - Residency was bounded only for traffic in which a line finds at most one line to another row of its bank ahead of it. Each other row costs 142 clk_dfi cycles from ACT to ACT, and the lines ahead are older, so no drain order shortens the wait: the workload at seed 1 waited 279.5 cycles behind two or three rows, the RMW error runs 449 and 336, and every 64-entry run up to 775.
      - high
-     - Bank admission: ``MERGE_CTRL`` bank rows (reset 1) is the most rows of one bank that the buffer and H1 and H2 may hold when a write is accepted, with one row less after a cycle with ready = 1, whose write is not decoded yet. A rate limit holds the occupancy to 1.5 times the lines drained in the last 128 cycles. The specification derives the bound at bank rows 1 for any addresses (245.5 cycles *(est.)*); at 2 no bound under 256 exists. The port then takes at most one request in two cycles while a line is held, and the sustained rate falls from 7.8 to about 12 cycles per partial write.
+     - Bank admission: ``MERGE_CTRL`` bank rows (reset 1) is the most rows of one bank that the buffer and H1 and H2 may hold when a write is accepted, with one row less after a cycle with ready = 1, whose write is not decoded yet. A rate limit holds the occupancy to 1.5 times the lines drained in the last 128 cycles. The specification derives the bound at bank rows 1 for any addresses at 12 entries (245.5 cycles *(est.)*); at 64 entries it covers only traffic that the bank rule keeps to about ten lines, and the full-write run there waits 337 cycles; at bank rows 2 no bound under 256 exists. The port then takes at most one request in two cycles while a line is held, and the sustained rate falls from 7.8 to about 12 cycles per partial write.
      - bench: every-write residency and bank rows checks in every run, bank rows part of the buffer-full run at 1, 2, 3 and 0 (run r24)
    * - C11
      - A scrub read to another row of a bank that a host line held, between the line's RMW read and its WR, closed the line's row, so the WR opened it again. Host writes that follow the patrol across two rows of bank 0 waited up to 322.5 cycles.

@@ -839,6 +839,17 @@ one WR-to-RD turnaround and the host scheduler's offers leave the engine its
 slots. Offers with deadline 1 take every slot and are not covered (the
 refresh run).
 
+The data-bus term grows with the lines ahead of a line on the bus, not only in
+its bank. At 12 entries at most ten host lines are held, and every run of the
+bench stays within the sum. At 64 entries lines that share one row per bank
+pass the bank rule, and the rate limit then lets about 50 lines in: the
+full-write run at 64 entries waits up to 337 cycles (run r24). The bound of
+this section therefore covers the 12 entries of this block for any addresses,
+and 64 entries only for traffic that the bank rule keeps to about ten lines,
+such as the random lines of the sustained workload. A bound at 64 entries for
+any addresses needs an occupancy limit that also counts the lines ahead on
+the bus, which is not in the design.
+
 At bank rows 2 a line may find two other rows ahead, which adds 142 clk_dfi
 cycles (316.5 clk_host cycles in all), and no bound under 256 exists; the
 RMW error run at seed 3 waits 257 cycles there behind a same-bank refresh and
