@@ -196,7 +196,7 @@ other ports, shift mode        all     scan_clk  0 to 4.0 ns        0 to 4.0 ns
 =============================  ======  ========  =================  =================
 
 ``test_mode`` is held by case analysis in both modes and carries no budget.
-The sign-off of r22 timed every port against these budgets at SS, TT and FF,
+The sign-off of r24 (run r25) timed every port against these budgets at SS, TT and FF,
 and its slack and constrained groups pass.
 
 Power
@@ -211,17 +211,15 @@ rails on M1 and M2 and straps on M5 to M7.
 ==============================  ==================================  ======
 figure                          value                               run
 ==============================  ==================================  ======
-power, sustained workload, TT   119.1 mW                            r22
-supply current at 0.7 V         about 170 mA per rail               r22
-static IR drop, VDD             1.75% (12.3 mV), limit 3%           r22
-static IR drop, VSS             1.77% (12.4 mV), limit 3%           r22
+power, sustained workload, TT   115.8 mW                            r25
+supply current at 0.7 V         about 165 mA per rail               r25
+static IR drop, VDD             1.74% (12.2 mV), limit 3%           r25
+static IR drop, VSS             1.77% (12.4 mV), limit 3%           r25
 ==============================  ==================================  ======
 
-The figures come from the sign-off command's power and IR groups on the r22
-layout. Their activity is the sustained workload at seed 2 on the routed
-netlist, because the workload at seed 1 fails its residency check on two
-writes (see `Open items`_). The worst drop of both rails lies at the data7
-SRAM of sc0.
+The figures come from the sign-off command's power and IR groups on the r24
+layout (run r25). Their activity is the sustained workload at seed 1 on the
+routed netlist. The worst drop of both rails lies at the data7 SRAM of sc0.
 
 The drop is measured from the 12 M9 straps as ideal supplies, so the drop of
 the chip grid above them adds to it and belongs to the chip's budget. Both
@@ -293,40 +291,33 @@ clock glitch. In shift every flop runs on ``scan_clk`` at up to 100 MHz, the
 synchronized resets are held inactive and the SRAM enables are held low. To
 leave, ``scan_en`` goes to 0 first and ``test_mode`` last. The constraints have
 no capture mode, so capture pulses are not timed by the views. The worst shift
-hold is +7.1 ps at FF in the flow (r22), and +4.304 ps at SS and +1.814 ps at
-FF in the sign-off of r22.
+hold is +6.0 ps at FF in the flow (r24), and +12.2 ps at SS and +4.9 ps at FF
+(input ``reg_addr[0]``) in the sign-off of r24 (run r25). The flow times the
+tester's inputs against the mean clock arrival, which reads these paths a
+little better than the sign-off command does.
 
 Open items
 ==========
 
-* Partial-write throughput is 7.77 clk_host cycles per partial write against
-  the goal of 4.0 at the 12 merge entries of this block, and 7.71 to 7.88 over
-  workload seeds 1 to 5 (run r20). The round trip of each of the 10 host
-  entries sets the rate, with the data bus busy 51% of the time and 1.00 ACT
-  per line. At 64 entries the figure is 4.90 to 4.97, and row changes within
-  one bank cost about 165 clk_dfi cycles each. The bound of the specification
-  for rank batches of 16 is 4.09, so the bound is not what limits the design.
-  The goal stays open.
-* Four bench runs fail the check that every host write reaches its WR within
-  256 clk_host cycles (run r20). In the sustained workload at seed 1, 2 of
-  2,210 writes wait 270 and 279.5 cycles behind two or three lines to other
-  rows of their own bank, which the bound in *Salatiga-RSE: specification*,
-  section *Residency and occupancy*, does not cover. The window figure of that
-  run is 193. The RMW error run at seeds 3 and 13 concentrates its writes on
-  12 regions, so up to six rows of one bank are held at once and the longest
-  write waits 449 and 336 cycles. In the scrub run at seed 4, host writes
-  follow the patrol across two rows of bank 0 and wait up to 322.5 cycles
-  (runs r20 and r21). A bound for such traffic needs an admission rule per
-  bank, which the design does not have.
-* In gate-level simulation the synthesized and routed netlists fail the same
-  residency checks from all four power-up states.
-* The coverage and mutant runs need every bench run to pass, so they have no
-  figures for the changed RTL. On the frozen RTL they measured 99.9% of lines
-  and 99.6% of branches (r12), and caught 93.3% of all mutants and 90% of the
-  control mutants (r14).
-* Power and IR drop take their activity from the workload at seed 2. They and
-  every timing figure at an SRAM pin are estimates until the SRAMs get views at
-  SS and FF.
+* Partial-write throughput is 11.96 clk_host cycles per partial write against
+  the goal of 4.0 at the 12 merge entries of this block, and 11.43 to 12.61
+  over workload seeds 1 to 5; 11.89 to 12.50 at 64 entries (run r24). The bank
+  admission rule at its reset value of 1 holds the buffer to about ten lines
+  for random addresses, and their round trip sets the rate. With
+  ``MERGE_CTRL`` bank rows at 0 the schedule gives 7.77 at 12 entries and 4.90
+  at 64 (run r20), but residency is then unbounded for traffic that
+  concentrates on a few banks. The goal stays open.
+* The port takes at most one request every two clk_host cycles while any line
+  is held at bank rows 1, and none while a bank holds lines of two rows
+  (*Salatiga-RSE: the interface*, section *Ready*).
+* At 64 entries the full-write run of ``make bench64`` fails the residency
+  check: its lines share one row per bank, so the bank rule does not act, the
+  rate limit lets about 50 lines in, and writes wait up to 337 clk_host
+  cycles. The sustained workload at 64 entries keeps every write under 256.
+* Five mutants of the sign-off command's draw survive, each with its reason in
+  *Salatiga-RSE: specification*, section *Mutants*.
+* Power and IR drop, and every timing figure at an SRAM pin, are estimates
+  until the SRAMs get views at SS and FF.
 * The DRC deck of the sign-off run covered 76 of the die's 378 windows, with no
-  violation, and left 56,119 markers in 14 rules that stock blocks also break
-  unjudged (sign-off of r22).
+  violation, and left 56,002 markers in 15 rules that stock blocks also break
+  unjudged (run r25).

@@ -114,3 +114,14 @@ Layout (flow at commit cb51f26)
   clocked up to 60 ps after its earliest flops.
 * Crossings: every pair positive at SS and FF.
 * Pictures: ``runs/r24_*.png``.
+
+Sign-off
+--------
+
+Partial runs of the sign-off command on this layout, before the whole run:
+bench 16 of 16, coverage (99.7% of lines, 99.5% of branches), gate-level 24 of
+24 from all four power-up states, slack 36 of 36 (setup +61.7 ps, hold +4.9 ps
+in the shift mode at FF), clocks 16 of 16. The first mutant run caught 80% of
+the all draw against a bar of 85, with survivors 0 and 1 among them; after the
+two new checks it caught 86.7% and 90%. The whole recorded run on this layout
+is r25 (release 1.1).

@@ -283,3 +283,14 @@ adjusted capacity; area is standard-cell area in um2.
      - 94,039 synthesized / 120,420 routed
      - 18,538 (cells and taps)
      - `bank admission <r24_bank_admission.rst>`_, `layout summary <r24_layout_summary.txt>`_, `worst paths <r24_worst_paths.txt>`_, `edge simulation <r24_edge_sim.txt>`_
+   * - r25
+     - 0c97b6e
+     - whole recorded sign-off from a clean checkout, release 1.1: SIGNOFF OPEN (28 groups pass, goals open on the listed partial-write interval)
+     - +61.7
+     - 0
+     - +4.9 (shift, FF)
+     - not read
+     - 0
+     - 94,017 (sign-off count)
+     - 18,335
+     - `release 1.1 <release_1.1.rst>`_, `excerpt <r25_signoff.txt>`_

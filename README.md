@@ -9,89 +9,102 @@ with eight RS(10,8) lanes, and gives every DFI command slot to the host
 scheduler's offer, refresh, scrub or the engine. It is one flat ASAP7 block,
 `salatiga_rse`, with a 1.1 GHz root clock and 22 SRAM macros.
 
-![routed layout](runs/r22_routed.png)
+![routed layout](runs/r24_routed.png)
 
-The routed block of run r22, 264.6 x 132.3 um. The placement with the macros,
+The routed block of run r24, 264.6 x 132.3 um. The placement with the macros,
 their pin edges and the device columns, the clock tree of each domain and the
 global-route congestion map of the same layout are in
-[runs/r22_place.png](runs/r22_place.png),
-[r22_clock_clk_dfi.png](runs/r22_clock_clk_dfi.png),
-[r22_clock_clk_host.png](runs/r22_clock_clk_host.png),
-[r22_clock_clk_reg.png](runs/r22_clock_clk_reg.png) and
-[r22_congestion.png](runs/r22_congestion.png).
+[runs/r24_place.png](runs/r24_place.png),
+[r24_clock_clk_dfi.png](runs/r24_clock_clk_dfi.png),
+[r24_clock_clk_host.png](runs/r24_clock_clk_host.png),
+[r24_clock_clk_reg.png](runs/r24_clock_clk_reg.png) and
+[r24_congestion.png](runs/r24_congestion.png).
 
 ## Status
 
-The RTL was frozen at commit ea0483c and changed twice after the freeze, each
-time for a reason from a run record: refresh that yields the rank to queued
-requests and a drain with age order, rank batches of 16 and a bank hold (run
-r20, commit d40f071), and the auto-mark forward of the marks table (run r21,
-commit 721b466). The block was then laid out again from synthesis inside the
-fixed outline (run r22), and release 1.0 is the whole recorded sign-off run
-r23, made from a clean checkout with an empty `build/`. Its notes are in
-[runs/release_1.0.rst](runs/release_1.0.rst).
+The RTL was frozen at commit ea0483c and changed three times after the
+freeze, each time for a reason from a run record: refresh that yields the rank
+to queued requests and a drain with age order, rank batches of 16 and a bank
+hold (run r20), the auto-mark forward of the marks table (run r21), and the
+bank admission rule, the rate limit and the scrub claim's wait for a held row
+(run r24), which bound residency. The block was then laid out again from
+synthesis inside the fixed outline (run r24), and release 1.1 is the whole
+recorded sign-off run r25 on it, made from a clean checkout of commit 0c97b6e
+with an empty `build/`. Its notes are in
+[runs/release_1.1.rst](runs/release_1.1.rst).
 
-Closed on the r22 layout: timing in both modes at SS, TT and FF with every
+The sign-off command ends SIGNOFF OPEN with 28 groups passing and one open,
+the goals group, on the partial-write interval alone, which `signoff/pending`
+lists with its figure and cause.
+
+Closed on the r24 layout: timing in both modes at SS, TT and FF with every
 slack positive, slew and capacitance, the three clock trees within their
 insertion and skew limits, routing with no router marker, DRC and LVS as the
 sign-off command runs them, IR drop, equivalence of the routed netlist with
 the synthesized one and with the RTL, scan (16 chains), the crossing rules,
-the hand-off views rebuilt from the committed files, and the timed simulation
-of the divided clock edges across every reset at SS and FF.
+the hand-off views rebuilt from the committed files, the timed simulation of
+the divided clock edges across every reset at SS and FF, every bench run with
+the check that every host write reaches DRAM within 256 clk_host cycles, the
+gate-level runs from all four power-up states, coverage, and the mutant bars.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-* The partial-write interval misses 4.0 clk_host cycles: 7.77 at the 12 merge
-  entries of this block and 4.90 at 64. Four schedule changes were tried, and
-  the change of r20 was taken (17% to 23% faster at 12 entries).
-* Residency is checked on every host write. Four bench runs at 12 entries
-  fail it: writes that find two or more lines to other rows of their own bank
-  ahead of them (workload seed 1, 279.5 clk_host cycles), and traffic that
-  concentrates on a few banks (RMW errors, 449 and 336; scrub, 322.5). At 64
-  entries every run fails it (up to 775). The bound and the traffic it covers
-  are derived in the specification, section Residency and occupancy.
-* Because workload seed 1 fails, the sign-off command cannot run its coverage
-  and mutant groups on the changed RTL, and the gate-level runs of those four
-  bench runs fail the same check. Power takes its activity from workload seed
-  2. The last coverage and mutant figures are those of the frozen RTL.
-* Utilization of the fixed outline is 69.4% at placement and 73.7% after
+* The partial-write interval misses 4.0 clk_host cycles: 11.96 at the 12 merge
+  entries of this block and 11.89 to 12.50 at 64. The bank admission rule,
+  at its reset value of 1, bounds residency and holds the buffer to about ten
+  lines for random addresses, whose round trip sets the rate. With the rule
+  off (`MERGE_CTRL` bank rows 0) the schedule gives 7.77 and 4.90, with no
+  residency bound. Four schedule changes were tried before.
+* At 64 merge entries the full-write run of `make bench64` fails the
+  residency check (337 clk_host cycles): its lines share one row per bank, so
+  the bank rule does not act and the rate limit lets about 50 lines in. The
+  sustained workload at 64 entries keeps every write under 256. The bound and
+  the traffic it covers are derived in the specification, section Residency
+  and occupancy.
+* Utilization of the fixed outline is 70.6% at placement and 74.6% after
   routing, above the 66% it was sized for, because the changes added about
-  8,000 cells. The layout routes clean and meets timing, so the outline was
+  10,500 cells. The layout routes clean and meets timing, so the outline was
   not grown.
-* The worst hold slack is +1.8 ps (shift mode, FF), at the input port
-  `reg_wdata[12]`. The flow repairs hold with a 6 ps margin, but its
-  constraints time the tester's inputs against the mean clock arrival, which
-  reads this path about 8 ps better than the sign-off command does.
+* The worst hold slack is +4.9 ps (shift mode, FF, input `reg_addr[0]`). The
+  flow repairs hold with a 6 ps margin, but its constraints time the tester's
+  inputs against the mean clock arrival, which reads these paths a little
+  better than the sign-off command does.
+* The clk_host skew reads 59.9 ps at SS in the own clock report against 60,
+  because its SRAM pins are clocked up to 60 ps after its earliest flops; the
+  sign-off command's clock checks pass.
+* Five mutants of the sign-off command's draw survive (86.7% and 90% caught,
+  bars 85% and 70%), each with its reason in the specification, section
+  Mutants.
 
 ## Targets and results
 
 Figures name the run that gave them, and the run table in `runs/runs.rst`
-names each run's commit. Run r22 is the layout of the changed RTL (flow and RTL at commit b4a6263),
-and r23 the whole recorded sign-off run of release 1.0 on it, at commit
-2eba9b8. Paths through the SRAMs, power and IR drop
-rest on the SRAMs' typical-only views and are estimates.
+names each run's commit. Run r24 is the layout of the changed RTL (RTL and flow
+at commit 1755788), and r25 the whole recorded sign-off run of release 1.1 on
+it, at commit 0c97b6e. Paths through the SRAMs, power and IR drop rest on the
+SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| root clock | 1.1 GHz (909 ps) | setup slack +59.6 ps at SS, functional mode (the command queue's pick) | r23 |
-| hold, SS and FF | both modes | worst +1.8 ps (shift mode, FF, input `reg_wdata[12]`); +7.4 ps in the functional mode (FF) | r23 |
-| crossing slack | positive per pair and corner | worst setup +297.3 ps (SS), hold +19.0 ps (FF) | r22 |
-| skew | 60 ps per domain | at most 44.7 ps at SS, 25.8 ps at FF; divided edges within -5.9 to +36.6 ps of the root in timed simulation | r22 |
-| insertion | 380 ps, 450 ps through the dividers | 343.0 ps clk_dfi, 347.6 ps clk_host (364.3 ps at SRAM pins), 313.1 ps clk_reg at SS | r22 |
-| clock-pin slew | 60 ps at TT | 48.2 ps | r23 |
-| cells | about 82,000 | 91,481 synthesized at 12 merge entries (and 22 macros), 117,067 routed | r22 |
-| die area | at most 35,010 um2 | 35,007 um2, 264.6 x 132.3 um | r23 |
-| utilization | 66% in a 2:1 rectangle | 69.4% placed, 73.7% routed (listed) | r22 |
-| SLVT share | at most 32% | 3.8% of cells | r22 |
+| root clock | 1.1 GHz (909 ps) | setup slack +61.7 ps at SS, functional mode (arbiter grant to the command queue pick) | r25 |
+| hold, SS and FF | both modes | worst +4.9 ps (shift mode, FF, input `reg_addr[0]`); +7.0 ps in the functional mode (FF) | r25 |
+| crossing slack | positive per pair and corner | worst setup +284.4 ps (SS), hold +10.5 ps (FF) | r24 |
+| skew | 60 ps per domain | at most 59.9 ps at SS (clk_host, SRAM pins), 40.5 ps at FF; divided edges within -1.8 to +55.2 ps of the root in timed simulation | r24 |
+| insertion | 380 ps, 450 ps through the dividers | 352.7 ps clk_dfi, 358.4 ps clk_host (375.1 ps at SRAM pins), 331.2 ps clk_reg at SS | r24 |
+| clock-pin slew | 60 ps at TT | 50.4 ps | r25 |
+| cells | about 82,000 | 94,039 synthesized at 12 merge entries (and 22 macros), 120,420 routed | r24 |
+| die area | at most 35,010 um2 | 35,007 um2, 264.6 x 132.3 um | r25 |
+| utilization | 66% in a 2:1 rectangle | 70.6% placed, 74.6% routed (listed) | r24 |
+| SLVT share | at most 32% | 4.2% of cells | r24 |
 | merge entries | 12 to 64 | 12, the value nearest 82,000 cells | r02 |
-| partial-write interval | at most 4.0 clk_host cycles | 7.77 at 12 entries (seeds 1 to 5: 7.71 to 7.88), 4.90 at 64 (miss) | r23, r20 |
-| full-write interval | | 4.015 and 4.130 at 12 entries | r23 |
-| residency | under 256 clk_host cycles | window 193 at 12 entries; every write: 279.5 at seed 1 (miss), 193 to 245.5 at seeds 2, 3 and 5; 775 at 64 entries (miss) | r23, r20 |
-| static IR drop | 3% per rail | VDD 1.75% (12.3 mV), VSS 1.77% (12.4 mV) at 119.1 mW | r23 |
-| DRC, LVS | clean | clean as the sign-off command runs them (76 of 378 windows of the deck) | r23 |
-| router | no marker | none | r22 |
-| coverage, mutants | 90%, bars of the command | not run on the changed RTL (listed); 99.9% lines, 99.6% branches and mutants 93.3% and 90% on the frozen RTL | r12, r14 |
-| equivalence, scan flush | proved, every chain | routed netlist proved against the synthesized one; 145 of 79,331 RTL compare points rest on random cycles; 16 chains flushed | r23 |
+| partial-write interval | at most 4.0 clk_host cycles | 11.96 at 12 entries (seeds 1 to 5: 11.43 to 12.61), 11.89 to 12.50 at 64 (miss) | r25, r24 |
+| full-write interval | | 6.16 and 6.13 at 12 entries | r25 |
+| residency | under 256 clk_host cycles | window 171 at 12 entries; every write of every bench run under 256 (longest 208, scrub run); 64 entries: workloads 176.5 to 202.5, full-write run 337 (miss) | r25, r24 |
+| static IR drop | 3% per rail | VDD 1.74% (12.2 mV), VSS 1.77% (12.4 mV) at 115.8 mW | r25 |
+| DRC, LVS | clean | clean as the sign-off command runs them (76 of 378 windows of the deck) | r25 |
+| router | no marker | none | r24 |
+| coverage, mutants | 90%, bars of the command | 99.7% lines, 99.5% branches; mutants 86.7% and 90% | r25 |
+| equivalence, scan flush | proved, every chain | routed netlist proved against the synthesized one; 133 of 79,475 RTL compare points rest on random cycles; 16 chains flushed | r25 |
 
 ## Use
 
@@ -111,12 +124,13 @@ files.
 | `make edge-sim` | timed gate-level simulation of the divided clock edges across every reset, with the layout's delays at SS and FF |
 | `make images`, `make run-images RUN=rNN` | the six layout pictures, and their small copies in `runs/` |
 | `make layout-report` | the five worst setup and hold paths of each mode and corner, utilization, SLVT share, clock trees and crossings of the layout |
+| `make pin-table` | the pin table of the integration notes, generated from the abstract LEF in `views/` |
 | `make bench64` | the testbench at 64 merge entries |
 | `make xcheck` | four-state simulation: every control output known after the minimum resets |
 | `make model` | the two Murphi models (outside CI) |
 | `make signoff` | the layout and views, the whole sign-off run, then the own checks (equivalence, scan flush, clock and crossing reports, four-state check, the 64-entry bench, the crossing checks and the floorplan check) |
 
-The hand-off views in `views/` are those of run r22. The netlist, SPEF and GDS
+The hand-off views in `views/` are those of run r24. The netlist, SPEF and GDS
 are build products: `views/manifest.txt` gives the size and SHA-256 of each,
 and the release notes record them. Integration is described in
 [doc/integration.rst](doc/integration.rst).
