@@ -5,9 +5,9 @@ Release 1.0 of ``salatiga_rse`` is commit 2eba9b8, the RTL of runs r20 and r21
 laid out as run r22. It was made from a clean checkout with an empty ``build/``
 by one ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``, which built the
 layout and the views, ran the whole sign-off command (run r23, 55
-minutes) and then the own checks. The repository keeps the tag ``v1.0`` on the
-commit that adds these notes and the run's record; it differs from 2eba9b8
-only in ``runs/``, ``README.md`` and documents.
+minutes) and then the own checks. These notes and the run's record were added
+by commit 4fae09d, which differs from 2eba9b8 only in ``runs/``, ``README.md``
+and documents. The release is named by its commit and carries no tag.
 
 Verdict
 -------

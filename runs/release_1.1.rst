@@ -6,9 +6,9 @@ admission, rate limit and the scrub claim's wait for a held row) laid out as
 run r24. It was made from a clean checkout with an empty ``build/`` by one
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``, which built the layout
 and the views, ran the whole sign-off command (run r25, 64 minutes) and then
-the own checks. The repository keeps the tag ``v1.1`` on the commit that adds
-these notes and the run's record; it differs from 0c97b6e only in ``runs/``,
-``README.md`` and documents. The clean checkout rebuilt the layout of r24 byte
+the own checks. These notes and the run's record were added by commit
+a0651b4, which differs from 0c97b6e only in ``runs/``, ``README.md`` and
+documents. The release is named by its commit and carries no tag. The clean checkout rebuilt the layout of r24 byte
 for byte (same final DEF and the same view manifest).
 
 Verdict
