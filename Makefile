@@ -8,7 +8,9 @@ include flow/flow.mk
 include tools/xcheck.mk
 include scripts/checks.mk
 include scripts/layout_report.mk
+include scripts/area_breakdown.mk
 include tools/equiv.mk
+include tools/area_breakdown.mk
 include tools/scan.mk
 include model/model.mk
 include tools/bench64.mk
