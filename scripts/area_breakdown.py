@@ -128,16 +128,18 @@ def read_units(path):
 
 # UNITS
 # Gates at the top of the netlist that feed several units are given to a group when all of them
-# lie in one subchannel, and are shared otherwise
+# lie in one subchannel, or to their pair of units when that is the host port and a merge buffer or
+# both merge buffers, and are shared otherwise
 UNIT_ORDER = ["merge0", "merge1"] + [f"dfi{sc}.{block}" for sc in (0, 1) for block in
               ("cmd_queue", "gearbox", "arbiter", "bank_state", "refresh", "channel")] + \
              ["correct", "return", "write_stage", "host_port", "scrub", "marks", "log", "clkgen",
               "reg_port", "dfi_regs", "host_regs", "ports"]
+PAIRS = ["host_port+merge0", "host_port+merge1", "merge0+merge1"]
 
 
 def unit_group(unit):
     parts = unit.split("+")
-    if len(parts) == 1:
+    if len(parts) == 1 or unit in PAIRS:
         return unit
     tops = {part.split(".")[0] for part in parts}
     if len(tops) == 1 and tops.pop() in ("dfi0", "dfi1"):
@@ -160,7 +162,7 @@ def unit_table(rows):
 
 
 def unit_rows(table):
-    order = UNIT_ORDER + ["dfi0.shared", "dfi1.shared", "shared", "none"]
+    order = UNIT_ORDER + PAIRS + ["dfi0.shared", "dfi1.shared", "shared", "none"]
     extra = sorted(set(table) - set(order))
     return [unit for unit in order + extra if unit in table]
 
