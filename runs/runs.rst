@@ -294,3 +294,14 @@ adjusted capacity; area is standard-cell area in um2.
      - 94,017 (sign-off count)
      - 18,335
      - `release 1.1 <release_1.1.rst>`_, `excerpt <r25_signoff.txt>`_
+   * - r26
+     - 0c97b6e
+     - area of the r24 layout by unit and by flow step, against r09 rebuilt at 7dfdd16; no design change
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 94,039 synthesized / 120,420 routed
+     - 17,203 placed, 18,538 routed (cells and taps)
+     - `area breakdown <r26_area_breakdown.rst>`_
