@@ -168,7 +168,7 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # MACRO CLOCKS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own, a copy of the nearest leaf buffer of its clock and fed from
+# Each SRAM gets a leaf buffer of its own, beside the nearest leaf buffer of its clock and fed from
 # the same net, so that the macro is clocked at the depth and time of the registers around it. The
 # walk passes buffers only: a leaf behind a clock gate would gate the macro, and one behind an
 # inverter would clock it on the other edge.
@@ -199,6 +199,10 @@ proc pin_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The copy stands beside its leaf and drives the wire to the macro. Placed at the macro pin, it had
+# drawn that wire on the leaf's input net, which slowed the leaves beside it and put the SRAM clock
+# pins up to 50 ps after the registers (run r24).
+set macro_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set pins_of [dict create]
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_net
@@ -218,25 +222,26 @@ dict for {macro entries} $pins_of {
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $nearest_distance} { set nearest $leaf; set nearest_distance $distance }
     }
-    set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clock_buffer_$index]
+    set buffer [odb::dbInst_create $block $macro_clock_master macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     foreach entry $entries { [lindex $entry 0] connect $net }
-    set macro_box [[$first_pin getInst] getBBox]
-    set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-    $buffer setLocation [expr {$pin_x + $side * 2 * [$block getDefUnits]}] $pin_y
+    lassign [$nearest getLocation] x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "CTS: %s clocked by a copy of %s, %.1f um away" $macro [$nearest getName] \
+    puts [format "CTS: %s clocked beside %s, %.1f um away" $macro [$nearest getName] \
         [expr {$nearest_distance / double([$block getDefUnits])}]]
     incr index
 }
 global_connect
 detailed_placement
 
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean arrival at the port registers, which exists only now
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 report_clock_latency -digits 1
