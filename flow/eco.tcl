@@ -2,12 +2,14 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 read_stage 6_route
 set ::clock_tree_built 1
-read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # TIMING ON EXTRACTED WIRES
-set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+# The parasitics come from the sign-off extraction of the routed layout, since the router's own read
+# clock paths up to 4 ps faster and left port hold ends under their margin at sign-off. They are read
+# ahead of the constraints, whose port delays count from the arrivals at their reference registers.
+read_spef $::env(RESULTS_DIR)/6_route.spef
+read_constraints
 report_clock_slack $::env(RESULTS_DIR)/eco_before_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/eco_before_limits.txt
 
@@ -69,7 +71,7 @@ report_clock_slack $::env(RESULTS_DIR)/eco_repaired_slack.txt
 # The shift mode's own hold ends, chiefly the scan inputs at the heads of the chains, which the
 # functional mode holds constant. Its constraints replace the functional ones for the rest of the
 # session, so the reports below are of the shift mode and the final stage times the functional one.
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+read_mode_constraints shift $::env(SHIFT_SDC_FILE)
 report_clock_slack $::env(RESULTS_DIR)/eco_shift_before_slack.txt
 repair_timing -hold -hold_margin 6 -max_buffer_percent 30
 pad_hold_ends
@@ -113,7 +115,7 @@ global_connect
 check_placement
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_clock_slack $::env(RESULTS_DIR)/eco_shift_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/eco_shift_limits.txt
 report_design_area

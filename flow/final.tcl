@@ -2,35 +2,44 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 read_stage 7_eco
 set ::clock_tree_built 1
-read_constraints
 
 # LAYOUT
-# The database and the DEF are written before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 
 # Taps and fill have no logic, and the simulator and the equivalence checker have no model of them
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(RESULTS_DIR)/final.v
 
-# PARASITICS
-# The kit has one set of extraction rules, so the SS and FF files hold the same extraction
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {SS FF} {
-    write_spef $::env(RESULTS_DIR)/final_$corner.spef
+# HOLD ENDS
+# Every hold end under 30 ps at FF, for the comparison with sign-off
+proc write_hold_ends {mode} {
+    set out [open $::env(RESULTS_DIR)/final_hold_ends_$mode.txt w]
+    foreach path [find_timing_paths -path_delay min -scene ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 30] {
+        puts $out [format "%.2f %s %s" [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+            [get_full_name [get_property $path startpoint]]]
+    }
+    close $out
 }
 
+# PARASITICS
+# The sign-off extraction of the layout, written by make beside the database. The constraints come
+# after it, since the port delays count from the arrivals at their reference registers.
+read_spef $::env(RESULTS_DIR)/7_eco.spef
+read_constraints
+
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_clock_slack $::env(RESULTS_DIR)/final_slack.txt
 foreach scene {ss ff} {
     report_checks -path_delay max -scene $scene -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(RESULTS_DIR)/final_${scene}_setup.txt
     report_checks -path_delay min -scene $scene -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(RESULTS_DIR)/final_${scene}_hold.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/final_limits.txt
+write_hold_ends func
 
 # SHIFT MODE
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+read_mode_constraints shift $::env(SHIFT_SDC_FILE)
 report_clock_slack $::env(RESULTS_DIR)/final_shift_slack.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(RESULTS_DIR)/final_shift_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/final_shift_limits.txt
+write_hold_ends shift
 report_design_area

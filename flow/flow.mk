@@ -49,10 +49,10 @@ $(BUILD)/cts.inputs: $(BUILD)/4_place.odb $(SDC_ALL) flow/setup.tcl flow/closure
 $(BUILD)/route.inputs: $(BUILD)/5_cts.odb $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/route.tcl FORCE
 	$(hash_inputs)
 
-$(BUILD)/eco.inputs: $(BUILD)/6_route.odb $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/eco.tcl FORCE
+$(BUILD)/eco.inputs: $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/eco.tcl FORCE
 	$(hash_inputs)
 
-$(BUILD)/final.inputs: $(BUILD)/7_eco.odb $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/final.tcl FORCE
+$(BUILD)/final.inputs: $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/final.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD)/gds.inputs: $(BUILD)/final.def FORCE
@@ -83,6 +83,19 @@ $(BUILD)/7_eco.odb: $(BUILD)/eco.inputs
 
 $(BUILD)/final.def: $(BUILD)/final.inputs
 	$(STAGE_ENV) $(PNR) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
+	for corner in SS FF; do cp $(BUILD)/7_eco.spef $(BUILD)/final_$$corner.spef; done
+
+# EXTRACTION
+$(BUILD)/6_route.def: $(BUILD)/6_route.odb
+$(BUILD)/7_eco.def: $(BUILD)/7_eco.odb
+
+# Timing after routing reads the parasitics of OpenROAD's extractor with the platform's rules and
+# via resistances, as sign-off extracts them. The router's own extraction read clock paths up to
+# 4 ps faster than sign-off on the layout of r24.
+$(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl
+	DEF=$(abspath $<) SPEF=$(abspath $@.new) taskset -c $(CPUS) openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl \
+	    > $(BUILD)/extract_$*.log 2>&1 || (tail -20 $(BUILD)/extract_$*.log; exit 1)
+	mv $@.new $@
 
 # GDS
 # The layouts of the cells are merged into the final DEF by the platform's merge script. Its

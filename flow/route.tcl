@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 read_stage 5_cts
 set ::clock_tree_built 1
+wire_values
+estimate_parasitics -placement
 read_constraints
 
 # LAYERS

@@ -30,8 +30,52 @@ proc read_stage {name} {
 }
 
 proc read_constraints {} {
+    array unset ::nearest_sink
     read_sdc $::env(SDC_FILE)
     wire_values
+}
+
+# PORT REFERENCES
+# The constraints time each port from the register nearest the clock's mean arrival. Sign-off
+# times one corner a session, so its hold side counts from the register nearest the mean at FF and
+# its setup side from the one nearest the mean at SS. With both corners in one session the helper
+# takes a single register for both, which read some port hold paths up to 2 ps better than
+# sign-off. Delays with a reference pin therefore take the FF register for -min and the SS one for
+# -max. Before the tree there are no arrivals, and the delays pass unchanged.
+proc nearest_sink {clock scene} {
+    if {[info exists ::nearest_sink($clock,$scene)]} { return $::nearest_sink($clock,$scene) }
+    set sinks [::clock_arrival::sinks $clock]
+    if {![dict exists $sinks $scene]} { error "no arrivals of $clock at $scene" }
+    set pins [dict get $sinks $scene]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    set ::nearest_sink($clock,$scene) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    return $::nearest_sink($clock,$scene)
+}
+
+proc port_delay {command args} {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at >= 0} {
+        set clock [lindex $args [lsearch -exact $args -clock]+1]
+        if {"-min" in $args} {
+            lset args $at+1 [nearest_sink $clock ff]
+        } elseif {"-max" in $args} {
+            lset args $at+1 [nearest_sink $clock ss]
+        }
+    }
+    $command {*}$args
+}
+
+foreach command {set_input_delay set_output_delay} {
+    if {[info commands ::sdc_$command] eq ""} {
+        rename ::$command ::sdc_$command
+        proc ::$command {args} "port_delay ::sdc_$command {*}\$args"
+    }
+}
+
+proc read_mode_constraints {mode file} {
+    array unset ::nearest_sink
+    read_sdc -mode $mode $file
 }
 
 # WIRES
