@@ -52,7 +52,8 @@ set_dont_touch [get_cells {*u_icg *u_mux *u_select_inv *u_stage0 *u_stage1}]
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
-synthesize
+# High effort gave 2,700 fewer cells and 96 um2 less at placement, with 7 ps more setup slack there
+synthesize -effort high
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
