@@ -32,6 +32,9 @@ def main(out_path, sample_paths):
         if not any(pin[0] == clock and not pin[3] for pin in pins):
             sys.exit(f"edge_sim_pins: no sample pin of {clock} outside a clock gate")
 
+    macros = sum(1 for path in sample_paths for line in open(path) if line.split()[1:2] == ["macro"]) // len(sample_paths)
+    print(f"edge_sim_pins: {len(pins)} clock pins watched, {macros} of them SRAM clock pins, with {len(crossings)} crossing pairs;"
+          " every other register clock pin is left out")
     lines = [f"localparam int PINS = {len(pins)};", f"localparam int CROSSINGS = {len(crossings)};", ""]
     lines.append("wire [PINS-1:0] pin_clock;")
     for number, (_clock, cell, port, _gated) in enumerate(pins):

@@ -28,7 +28,7 @@ read_spef $results/final_$corner.spef
 write_sdf -divider . -digits 4 -no_timestamp $out_dir/final_$corner.sdf
 
 # SAMPLE CLOCK PINS
-# Earliest and latest register of each tree, the SRAM clock pins and the registers of the worst
+# Earliest and latest register of each tree, every SRAM clock pin and the registers of the worst
 # crossing paths, with the timer's arrival, for the testbench to watch
 set out [open $out_dir/sample_pins_$corner.txt w]
 proc sample {out clock pin kind} {
@@ -59,12 +59,21 @@ foreach clock {clk_dfi clk_host clk_reg} {
         set cell [get_cells -of_objects $pin]
         if {[string match {u_clkgen.div_*} [get_full_name $cell]]} continue
         set entry [list [get_property $pin arrival_max_rise] $pin]
-        if {[string match fake* [get_property $cell ref_name]]} { lappend macros $entry } else { lappend flops $entry }
+        if {![string match fake* [get_property $cell ref_name]]} { lappend flops $entry }
     }
-    foreach group [list [lsort -real -index 0 $flops] [lsort -real -index 0 $macros]] kind {flop macro} {
-        if {$group eq ""} continue
-        sample $out $clock [lindex $group 0 1] ${kind}_early
-        sample $out $clock [lindex $group end 1] ${kind}_late
+
+    # A two-port SRAM has a read and a write clock, and only one counts as a register clock pin
+    foreach cell [get_cells -filter "ref_name =~ fake*" *] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {$clock ni [lmap found [get_property $pin clocks] { get_name $found }]} continue
+            lappend macros [list [get_property $pin arrival_max_rise] $pin]
+        }
+    }
+    set group [lsort -real -index 0 $flops]
+    sample $out $clock [lindex $group 0 1] flop_early
+    sample $out $clock [lindex $group end 1] flop_late
+    foreach entry [lsort -real -index 0 $macros] {
+        sample $out $clock [lindex $entry 1] macro
     }
 
     # The extremes outside clock gates, which must see every edge
