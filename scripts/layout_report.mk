@@ -78,3 +78,11 @@ layout-report-bad-inputs:
 .PHONY: pin-table
 pin-table: views/$(DESIGN).lef scripts/pin_table.py
 	python3 scripts/pin_table.py views/$(DESIGN).lef doc/pin_table.rst
+
+# HOLD CORRELATION
+# The flow's worst hold ends at FF beside those of a sign-off run on the same layout
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+.PHONY: hold-compare
+hold-compare: $(BUILD)/final.def scripts/hold_compare.py
+	python3 scripts/hold_compare.py $(BUILD) $(SIGNOFF_DIR) > $(BUILD)/hold_compare.txt || (cat $(BUILD)/hold_compare.txt; exit 1)
+	grep 'widest difference' $(BUILD)/hold_compare.txt
