@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+"""Rows and columns of the 10 um windows that a sign-off DRC run drew, from its window GDS files."""
+import glob
+import math
+import statistics
+import sys
+
+import klayout.db as db
+
+BOUNDARY_LAYER = 235
+
+
+def fail(message):
+    print(f"drc_windows FAIL: {message}")
+    sys.exit(1)
+
+
+def main():
+    if len(sys.argv) != 5:
+        fail("usage: drc_windows.py DRC_DIR DIE_WIDTH_UM DIE_HEIGHT_UM WINDOWS")
+    folder = sys.argv[1]
+    width, height, count = float(sys.argv[2]), float(sys.argv[3]), int(sys.argv[4])
+    columns = math.ceil(width / 10.0)
+    rows = math.ceil(height / 10.0)
+    if columns * rows != count:
+        fail(f"a {width} x {height} um die does not split into {count} windows of about 10 um")
+    files = glob.glob(f"{folder}/window*.gds")
+    if not files:
+        fail(f"no window GDS in {folder}")
+
+    # A window's shapes reach past its edges where cells straddle them, so its centre is taken as
+    # the median centre of the short shapes on every layer but the die boundary
+    found = set()
+    for path in files:
+        layout = db.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        xs, ys = [], []
+        for layer in layout.layer_indexes():
+            if layout.get_info(layer).layer == BOUNDARY_LAYER:
+                continue
+            box = top.dbbox_per_layer(layer)
+            if box.empty() or box.width() > 25 or box.height() > 25:
+                continue
+            xs.append(box.center().x)
+            ys.append(box.center().y)
+        if not xs:
+            fail(f"{path} holds no shape to place it")
+        row = int(statistics.median(ys) // (height / rows))
+        column = int(statistics.median(xs) // (width / columns))
+        if (row, column) in found:
+            fail(f"{path} falls on window {row} {column} a second time")
+        found.add((row, column))
+    for row, column in sorted(found):
+        print(row, column)
+
+
+if __name__ == "__main__":
+    main()
