@@ -61,8 +61,7 @@ repair_design -case_ports -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
-# Hold is repaired to 6 ps in both modes so that every end keeps 5 ps at sign-off, whose extraction
-# read the worst end within 1 ps of this stage's figure
+# Hold is repaired to 6 ps, which sign-off reads within 0.1 ps in the functional mode
 repair_timing -hold -hold_margin 6 -max_buffer_percent 30
 pad_hold_ends
 report_clock_slack $::env(RESULTS_DIR)/eco_repaired_slack.txt
@@ -73,7 +72,11 @@ report_clock_slack $::env(RESULTS_DIR)/eco_repaired_slack.txt
 # session, so the reports below are of the shift mode and the final stage times the functional one.
 read_mode_constraints shift $::env(SHIFT_SDC_FILE)
 report_clock_slack $::env(RESULTS_DIR)/eco_shift_before_slack.txt
-repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+
+# In the shift mode sign-off reads hold at the return path's capture registers, behind clock gates
+# that the test enable holds open, 1.1 ps worse than this session does (run r27), so the margin
+# here is 1.5 ps wider to keep 6 ps there
+repair_timing -hold -hold_margin 7.5 -max_buffer_percent 30
 pad_hold_ends
 set_dont_use $hold_cells
 
