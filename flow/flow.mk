@@ -91,11 +91,13 @@ $(BUILD)/7_eco.def: $(BUILD)/7_eco.odb
 
 # Timing after routing reads the parasitics of OpenROAD's extractor with the platform's rules and
 # via resistances, as sign-off extracts them. The router's own extraction read clock paths up to
-# 4 ps faster than sign-off on the layout of r24.
+# 4 ps faster than sign-off on the layout of r24. The date of the extraction is cleared, so that the
+# hand-off SPEF repeats from build to build.
 $(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl
 	DEF=$(abspath $<) SPEF=$(abspath $@.new) taskset -c $(CPUS) openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl \
 	    > $(BUILD)/extract_$*.log 2>&1 || (tail -20 $(BUILD)/extract_$*.log; exit 1)
-	mv $@.new $@
+	sed '1,10s/^\*DATE ".*"$$/*DATE ""/' $@.new > $@
+	rm $@.new
 
 # GDS
 # The layouts of the cells are merged into the final DEF by the platform's merge script. Its
