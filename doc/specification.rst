@@ -106,6 +106,17 @@ of the trees, not the divider alone, sets it. The SRAM clock pins of
 clk_host are reached at up to 362 ps there, an estimate, since the SRAMs have a
 typical view only. The crossing report gives the skew found at crossing flops.
 
+The tree builder would give the SRAMs a macro tree of their own, so their clock
+pins are taken off clk_host while the trees are built. Each macro then gets a
+leaf buffer of its own beside the nearest register leaf of its clock, fed from
+the same net, which drives the wire to the macro. With the buffer at the macro
+pin instead, that wire hung on the leaf's input net and the SRAM pins came up to
+50 ps after the flops (run r24). Placed beside the leaf, the 40 SRAM clock pins
+arrive within 329 to 341 ps at SS, and the skew of each domain with its SRAMs
+is at most 29.5 ps at SS and 29.3 ps at FF (run r27, estimates for the SRAM
+pins). The layout is held to 50 ps of skew, 10 ps under the specification's
+limit.
+
 Resets
 ======
 

@@ -271,7 +271,7 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - 91,459 (sign-off count)
      - 18,024
-     - `release 1.0 <release_1.0.rst>`_, `excerpt <r23_signoff.txt>`_
+     - `release 1.0 <release_1.0.rst>`_, `r23 excerpt <r23_signoff.txt>`_
    * - r24
      - 1755788
      - bank admission rule, rate limit and scrub hold in the RTL; synthesis to GDS at the frozen outline, slew repaired again after the ECO's legalization; timed edge simulation
@@ -293,7 +293,7 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - 94,017 (sign-off count)
      - 18,335
-     - `release 1.1 <release_1.1.rst>`_, `excerpt <r25_signoff.txt>`_
+     - `release 1.1 <release_1.1.rst>`_, `r25 excerpt <r25_signoff.txt>`_
    * - r26
      - 0c97b6e
      - area of the r24 layout by unit and by flow step, against r09 rebuilt at 7dfdd16; no design change
@@ -305,3 +305,14 @@ adjusted capacity; area is standard-cell area in um2.
      - 94,039 synthesized / 120,420 routed
      - 17,203 placed, 18,538 routed (cells and taps)
      - `area breakdown <r26_area_breakdown.rst>`_
+   * - r27
+     - bebfc19
+     - GDS from synthesis in the fixed outline: SRAM clock buffers beside their leaves, the flow timed on the sign-off extraction with port references per corner, synthesis at high effort
+     - +49.2 (sign-off +49.2)
+     - 0
+     - +6.1 (shift, FF, sign-off)
+     - 9
+     - 0
+     - 91,330 synthesized / 120,156 routed
+     - 17,107 placed, 18,592 routed (cells and taps)
+     - `clock, hold and area <r27_clock_hold_area.rst>`_, `r27 hold ends <r27_hold_compare.txt>`_, `r27 summary <r27_layout_summary.txt>`_, `r27 paths <r27_worst_paths.txt>`_, `r27 edges <r27_edge_sim.txt>`_
