@@ -25,14 +25,14 @@ higher was tried first and dropped. The higher net was far from the gate, so
 each move added a long wire, and after four rounds some macros were 69 ps late
 at the estimate instead of 41.
 
-=====================  ==================  ==================
+======================  ==================  ==================
 skew, own clock report  r24, SS / FF (ps)   r27, SS / FF (ps)
-=====================  ==================  ==================
-clk_dfi                55.5 / 37.4         29.5 / 29.3
-clk_host with SRAMs    59.9 / 40.5         27.4 / 22.1
-clk_reg                4.7 / 3.7           5.5 / 3.6
-crossing pairs, worst  25.5 / 29.9         20.1 / 17.7
-=====================  ==================  ==================
+======================  ==================  ==================
+clk_dfi                 55.5 / 37.4         29.5 / 29.3
+clk_host with SRAMs     59.9 / 40.5         27.4 / 22.1
+clk_reg                 4.7 / 3.7           5.5 / 3.6
+crossing pairs, worst   25.5 / 29.9         20.1 / 17.7
+======================  ==================  ==================
 
 Insertion at SS is now at most 331.7 ps for clk_dfi, 338.8 ps for the clk_host
 flops and 341.2 ps at its SRAM pins (328.7 ps earliest), and 326.4 ps for
