@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Rows and columns of the 10 um windows that a sign-off DRC run drew, from its window GDS files."""
+"""Rows and columns of the 10 um windows that a sign-off DRC run drew, from its window GDS files, and
+the map of the windows that several such lists cover."""
 import glob
 import math
 import statistics
@@ -15,9 +16,31 @@ def fail(message):
     sys.exit(1)
 
 
+def coverage_map(rows, columns, lists):
+    checked = {}
+    for path in lists:
+        try:
+            lines = open(path).read().split("\n")
+        except OSError:
+            fail(f"cannot read {path}")
+        for line in filter(None, lines):
+            words = line.split()
+            if len(words) != 2 or not all(word.isdigit() for word in words):
+                fail(f"{path} has a line that is not 'row column': {line}")
+            checked[(int(words[0]), int(words[1]))] = checked.get((int(words[0]), int(words[1])), 0) + 1
+    print(f"{len(checked)} of {rows * columns} windows checked by {len(lists)} draws, # once or more, . never")
+    for row in reversed(range(rows)):
+        print(f"{row:3d} " + "".join("#" if (row, column) in checked else "." for column in range(columns)))
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "map":
+        if len(sys.argv) < 5:
+            fail("usage: drc_windows.py map ROWS COLUMNS LIST...")
+        coverage_map(int(sys.argv[2]), int(sys.argv[3]), sys.argv[4:])
+        return
     if len(sys.argv) != 5:
-        fail("usage: drc_windows.py DRC_DIR DIE_WIDTH_UM DIE_HEIGHT_UM WINDOWS")
+        fail("usage: drc_windows.py DRC_DIR DIE_WIDTH_UM DIE_HEIGHT_UM WINDOWS | map ROWS COLUMNS LIST...")
     folder = sys.argv[1]
     width, height, count = float(sys.argv[2]), float(sys.argv[3]), int(sys.argv[4])
     columns = math.ceil(width / 10.0)
