@@ -316,3 +316,25 @@ adjusted capacity; area is standard-cell area in um2.
      - 91,330 synthesized / 120,156 routed
      - 17,107 placed, 18,592 routed (cells and taps)
      - `clock, hold and area <r27_clock_hold_area.rst>`_, `r27 hold ends <r27_hold_compare.txt>`_, `r27 summary <r27_layout_summary.txt>`_, `r27 paths <r27_worst_paths.txt>`_, `r27 edges <r27_edge_sim.txt>`_
+   * - r28
+     - b3e4233
+     - whole recorded sign-off from a clean checkout, release 1.2: SIGNOFF OPEN (28 groups pass, goals open on the listed partial-write interval)
+     - +49.2
+     - 0
+     - +6.1 (shift, FF)
+     - not read
+     - 0
+     - 91,308 (sign-off count)
+     - 18,389
+     - `release 1.2 <release_1.2.rst>`_, `r28 excerpt <r28_signoff.txt>`_
+   * - r29
+     - b3e4233
+     - DRC of the sign-off command with further seeds on the layouts of r27 and r24, until every window that the command draws was checked
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - `DRC windows <r29_drc_windows.rst>`_
