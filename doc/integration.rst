@@ -9,18 +9,19 @@ the chip grid's M8 and M9 straps drawn over it. These notes give what the chip
 needs to place, clock, reset, time, power and test it. Port protocols are in
 *Salatiga-RSE: the interface*.
 
-The current layout is that of run r24. It holds the RTL with the three changes
+The current layout is that of run r27. It holds the RTL with the three changes
 made after the freeze. Refresh yields the rank to queued engine requests, and
 the drain picks the oldest entry, forms rank batches and holds a line's bank
 against lines to other rows of it (run r20). The marks table forwards an
 auto-mark that is not yet written to the next line of its region (run r21).
 The port admits a write only while no bank holds lines of more rows than
 ``MERGE_CTRL`` bank rows (reset 1), holds the buffer's occupancy to the rate it
-last achieved, and a scrub claim waits for a held row (run r24). The layout was
-run again from synthesis inside the same outline. Figures marked r24 are read
-from that layout (*Runs*, record r24), and figures marked "sign-off of r24"
-come from the sign-off run on it. The views in ``views/`` are built from the
-same layout.
+last achieved, and a scrub claim waits for a held row (run r24). Run r27 laid
+the same RTL out again from synthesis inside the same outline, with the SRAM
+clock buffers beside their leaves and the flow timed on the sign-off
+extraction. Figures marked r27 are read from that layout (*Runs*, record r27),
+and figures marked r28 come from the whole sign-off run on it. The views in
+``views/`` are built from the same layout.
 
 Pins
 ====
@@ -54,28 +55,29 @@ must stay one group at the chip level, with no clock groups or false paths
 among them.
 
 Insertion is the largest arrival at register clock pins from the ``clk_dfi``
-pin, in the functional mode (r24, project clock report).
+pin, in the functional mode (r27, project clock report).
 
 ==========  ========  =========================  ==========================  =========
 clock       period    insertion at SS            insertion at FF             limit
 ==========  ========  =========================  ==========================  =========
-clk_dfi     909 ps    352.7 ps                   214.7 ps                    380 ps
-clk_host    1818 ps   358.4 ps, SRAMs 375.1 ps   234.0 ps, SRAMs 230.8 ps    450 ps
-clk_reg     3636 ps   331.2 ps                   193.4 ps                    450 ps
+clk_dfi     909 ps    331.7 ps                   210.5 ps                    380 ps
+clk_host    1818 ps   338.8 ps, SRAMs 341.2 ps   215.5 ps, SRAMs 213.1 ps    450 ps
+clk_reg     3636 ps   326.4 ps                   197.5 ps                    450 ps
 scan_clk    10 ns     shift mode only
 ==========  ========  =========================  ==========================  =========
 
-Skew inside a domain is at most 59.9 ps at SS (clk_host, whose SRAM pins are
-clocked up to 60 ps after its earliest flops, against a limit of 60) and 40.5
-ps at FF, and between crossing flops at most 25.5 ps at SS and 29.9 ps at FF
-(r24). The SRAM figures
-rest on the SRAMs' typical-only views. The Liberty views include these
+Skew inside a domain, SRAM clock pins included, is at most 29.5 ps at SS
+(clk_dfi) and 29.3 ps at FF, and between crossing flops at most 20.1 ps at SS
+and 17.7 ps at FF (r27). The SRAM figures rest on the SRAMs' typical-only
+views. The Liberty views include these
 insertions in their arcs, and the chip's tree must allow for them.
 
 A timed simulation of the divided edges on the extracted layout, with each
-reset pin asserted in turn, passes at SS and FF. It finds every clk_host edge
-within -1.8 to +55.2 ps of its root edge at SS and +4.6 to +37.8 ps at FF, and
-at most 14.8 ps (SS) and 21.2 ps (FF) of skew at a crossing pair (r24).
+reset pin asserted in turn, passes at SS and FF. It watches all 40 SRAM clock
+pins beside the earliest and latest flops of each tree. It finds every watched
+clk_host edge within -7.2 to +20.9 ps of its root edge at SS and -6.1 to +12.9
+ps at FF, and at most 11.7 ps (SS) and 9.1 ps (FF) of skew at a crossing pair
+(r27).
 
 The phase outputs tell logic outside which clk_dfi edges are divided edges.
 Both are registered clk_dfi outputs with a budget of 450 ps.
@@ -93,13 +95,13 @@ chip launches host port inputs on the clk_dfi edges that end a ``phase_host``
 cycle and register port inputs on those that end a ``phase_reg`` cycle, and
 captures the outputs on the same edges. In the Liberty views the two outputs
 follow ``clk_dfi`` by these delays, at the smallest slew and load of their
-tables (r24):
+tables (r27):
 
 ==============  ====================  ====================
 output          SS                    FF
 ==============  ====================  ====================
-``phase_host``  456.28 to 466.52 ps   261.74 to 264.31 ps
-``phase_reg``   442.69 to 448.3 ps    249.86 to 251.04 ps
+``phase_host``  489.03 to 506.75 ps   278.99 to 281.21 ps
+``phase_reg``   377.67 to 383.43 ps   226.91 to 227.98 ps
 ==============  ====================  ====================
 
 Crossings inside the block
@@ -124,9 +126,9 @@ clk_host, clk_reg   launch only in phase_reg_host   2, start    1, start
                     cycles
 ==================  ==============================  ==========  ==========
 
-The worst slack in the report is +284.4 ps setup (clk_dfi to clk_reg) and
-+52.7 ps hold (clk_host to clk_dfi) at SS, and +553.9 ps setup (clk_dfi to
-clk_reg) and +10.5 ps hold (clk_dfi to clk_host) at FF (r24). No synchronizer
+The worst slack in the report is +263.2 ps setup (clk_dfi to clk_host) and
++44.8 ps hold (clk_host to clk_dfi) at SS, and +539.7 ps setup (clk_dfi to
+clk_reg) and +18.2 ps hold (clk_host to clk_dfi) at FF (r27). No synchronizer
 sits among the three clocks, so the chip's crossing check should treat them as
 one synchronous group and look only at the three reset pins.
 
@@ -196,7 +198,7 @@ other ports, shift mode        all     scan_clk  0 to 4.0 ns        0 to 4.0 ns
 =============================  ======  ========  =================  =================
 
 ``test_mode`` is held by case analysis in both modes and carries no budget.
-The sign-off of r24 (run r25) timed every port against these budgets at SS, TT and FF,
+The sign-off of r27 (run r28) timed every port against these budgets at SS, TT and FF,
 and its slack and constrained groups pass.
 
 Power
@@ -211,15 +213,16 @@ rails on M1 and M2 and straps on M5 to M7.
 ==============================  ==================================  ======
 figure                          value                               run
 ==============================  ==================================  ======
-power, sustained workload, TT   115.8 mW                            r25
-supply current at 0.7 V         about 165 mA per rail               r25
-static IR drop, VDD             1.74% (12.2 mV), limit 3%           r25
-static IR drop, VSS             1.77% (12.4 mV), limit 3%           r25
+power, sustained workload, TT   116.1 mW                            r28
+supply current at 0.7 V         about 166 mA per rail               r28
+static IR drop, VDD             1.74% (12.2 mV), limit 3%           r28
+static IR drop, VSS             2.13% (14.9 mV), limit 3%           r28
 ==============================  ==================================  ======
 
-The figures come from the sign-off command's power and IR groups on the r24
-layout (run r25). Their activity is the sustained workload at seed 1 on the
-routed netlist. The worst drop of both rails lies at the data7 SRAM of sc0.
+The figures come from the sign-off command's power and IR groups on the r27
+layout (run r28). Their activity is the sustained workload at seed 1 on the
+routed netlist. The worst drop of VDD lies at the data7 SRAM of sc0, and that
+of VSS at a clock leaf buffer at (66.5, 58.9) um, west of the data1 SRAMs.
 
 The drop is measured from the 12 M9 straps as ideal supplies, so the drop of
 the chip grid above them adds to it and belongs to the chip's budget. Both
@@ -270,7 +273,7 @@ Scan
 ====
 
 Full scan has 16 chains, each inside one clock domain. Chain *i* runs from
-``scan_in[i]`` to ``scan_out[i]`` (r24):
+``scan_in[i]`` to ``scan_out[i]`` (r27):
 
 ==========  =========  ===============
 chains      domain     flops per chain
@@ -291,10 +294,10 @@ clock glitch. In shift every flop runs on ``scan_clk`` at up to 100 MHz, the
 synchronized resets are held inactive and the SRAM enables are held low. To
 leave, ``scan_en`` goes to 0 first and ``test_mode`` last. The constraints have
 no capture mode, so capture pulses are not timed by the views. The worst shift
-hold is +6.0 ps at FF in the flow (r24), and +12.2 ps at SS and +4.9 ps at FF
-(input ``reg_addr[0]``) in the sign-off of r24 (run r25). The flow times the
-tester's inputs against the mean clock arrival, which reads these paths a
-little better than the sign-off command does.
+hold is +7.5 ps at FF in the flow (r27), and +20.7 ps at SS and +6.1 ps at FF
+(input ``dfi0_rddata[26]``) in the sign-off of r27 (run r28). The flow's 20
+worst hold ends of each mode at FF agree with the sign-off command's within
+1.85 ps (*Runs*, record r27).
 
 Open items
 ==========
@@ -318,6 +321,9 @@ Open items
   *Salatiga-RSE: specification*, section *Mutants*.
 * Power and IR drop, and every timing figure at an SRAM pin, are estimates
   until the SRAMs get views at SS and FF.
-* The DRC deck of the sign-off run covered 76 of the die's 378 windows, with no
-  violation, and left 56,002 markers in 15 rules that stock blocks also break
-  unjudged (run r25).
+* The DRC deck of the sign-off command checked all 356 windows of the die that
+  it draws, in 24 runs with no violation, and left the markers in the rules
+  that stock blocks also break unjudged (runs r28 and r29). The 22 windows over
+  SRAMs are never drawn.
+* Utilization of the fixed outline is 70.3% at placement and 74.8% after
+  routing, against the 66% it was sized for (runs r26 and r27).

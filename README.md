@@ -9,16 +9,16 @@ with eight RS(10,8) lanes, and gives every DFI command slot to the host
 scheduler's offer, refresh, scrub or the engine. It is one flat ASAP7 block,
 `salatiga_rse`, with a 1.1 GHz root clock and 22 SRAM macros.
 
-![routed layout](runs/r24_routed.png)
+![routed layout](runs/r27_routed.png)
 
-The routed block of run r24, 264.6 x 132.3 um. The placement with the macros,
+The routed block of run r27, 264.6 x 132.3 um. The placement with the macros,
 their pin edges and the device columns, the clock tree of each domain and the
 global-route congestion map of the same layout are in
-[runs/r24_place.png](runs/r24_place.png),
-[r24_clock_clk_dfi.png](runs/r24_clock_clk_dfi.png),
-[r24_clock_clk_host.png](runs/r24_clock_clk_host.png),
-[r24_clock_clk_reg.png](runs/r24_clock_clk_reg.png) and
-[r24_congestion.png](runs/r24_congestion.png).
+[runs/r27_place.png](runs/r27_place.png),
+[r27_clock_clk_dfi.png](runs/r27_clock_clk_dfi.png),
+[r27_clock_clk_host.png](runs/r27_clock_clk_host.png),
+[r27_clock_clk_reg.png](runs/r27_clock_clk_reg.png) and
+[r27_congestion.png](runs/r27_congestion.png), beside those of r24.
 
 ## Status
 
@@ -27,27 +27,40 @@ freeze, each time for a reason from a run record: refresh that yields the rank
 to queued requests and a drain with age order, rank batches of 16 and a bank
 hold (run r20), the auto-mark forward of the marks table (run r21), and the
 bank admission rule, the rate limit and the scrub claim's wait for a held row
-(run r24), which bound residency. The block was then laid out again from
-synthesis inside the fixed outline (run r24), and release 1.1 is the whole
-recorded sign-off run r25 on it, made from a clean checkout of commit 0c97b6e
-with an empty `build/`. Its notes are in
-[runs/release_1.1.rst](runs/release_1.1.rst).
+(run r24), which bound residency. Run r27 laid the same RTL out again from
+synthesis inside the fixed outline, with the SRAM clock buffers beside their
+leaves, the flow timed on the sign-off extraction and synthesis at high
+effort. Release 1.2 is commit b3e4233, and its whole recorded sign-off run r28
+was made from a clean checkout of that commit with an empty `build/`. Its
+notes are in [runs/release_1.2.rst](runs/release_1.2.rst). Releases are named
+by their commits, and the repository carries no tags. Release 1.1 is commit
+0c97b6e ([runs/release_1.1.rst](runs/release_1.1.rst)), and its layout (run
+r24) is rebuilt by checking that commit out into an empty `build/` and running
+`make gds`.
 
-The sign-off command ends SIGNOFF OPEN with 28 groups passing and one open,
-the goals group, on the partial-write interval alone, which `signoff/pending`
-lists with its figure and cause.
+The block is not signed off. The sign-off command ends SIGNOFF OPEN with 28
+groups passing and one open, the goals group, on the partial-write interval
+alone, which `signoff/pending` lists with its figure and cause.
 
-Closed on the r24 layout: timing in both modes at SS, TT and FF with every
+Closed on the r27 layout: timing in both modes at SS, TT and FF with every
 slack positive, slew and capacitance, the three clock trees within their
-insertion and skew limits, routing with no router marker, DRC and LVS as the
-sign-off command runs them, IR drop, equivalence of the routed netlist with
-the synthesized one and with the RTL, scan (16 chains), the crossing rules,
-the hand-off views rebuilt from the committed files, the timed simulation of
-the divided clock edges across every reset at SS and FF, every bench run with
+insertion limits and within 30 ps of skew with the SRAM clock pins, routing
+with no router marker, DRC and LVS as the sign-off command runs them, IR drop,
+equivalence of the routed netlist with the synthesized one and with the RTL,
+scan (16 chains), the crossing rules, the hand-off views rebuilt from the
+committed files, the timed simulation of the divided clock edges across every
+reset at SS and FF with all 40 SRAM clock pins watched, every bench run with
 the check that every host write reaches DRAM within 256 clk_host cycles, the
 gate-level runs from all four power-up states, coverage, and the mutant bars.
+The flow's hold figures agree with the sign-off command's within 2 ps at the
+20 worst ends of each mode ([runs/r27_hold_compare.txt](runs/r27_hold_compare.txt)).
+DRC: every window that the sign-off command draws on this layout, 356 of 378,
+was checked by the release run and 23 further seeds, with no violation
+([runs/r29_drc_windows.rst](runs/r29_drc_windows.rst)). The 22 others lie over
+SRAMs, which no draw reaches, and rules that stock blocks also break are not
+judged.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending` unless noted:
 
 * The partial-write interval misses 4.0 clk_host cycles: 11.96 at the 12 merge
   entries of this block and 11.89 to 12.50 at 64. The bank admission rule,
@@ -61,50 +74,47 @@ Open, each with its figure and cause in `signoff/pending`:
   sustained workload at 64 entries keeps every write under 256. The bound and
   the traffic it covers are derived in the specification, section Residency
   and occupancy.
-* Utilization of the fixed outline is 70.6% at placement and 74.6% after
-  routing, above the 66% it was sized for, because the changes added about
-  10,500 cells. The layout routes clean and meets timing, so the outline was
-  not grown.
-* The worst hold slack is +4.9 ps (shift mode, FF, input `reg_addr[0]`). The
-  flow repairs hold with a 6 ps margin, but its constraints time the tester's
-  inputs against the mean clock arrival, which reads these paths a little
-  better than the sign-off command does.
-* The clk_host skew reads 59.9 ps at SS in the own clock report against 60,
-  because its SRAM pins are clocked up to 60 ps after its earliest flops; the
-  sign-off command's clock checks pass.
-* Five mutants of the sign-off command's draw survive (86.7% and 90% caught,
+* Utilization of the fixed outline is 70.3% at placement and 74.8% after
+  routing, above the 66% it was sized for. Registers with their scan swap hold
+  54% of the placed area, and the bank admission logic added after the freeze
+  810 um2 of synthesized cells ([runs/r26_area_breakdown.rst](runs/r26_area_breakdown.rst)).
+  Synthesis and placement settings took off 96 um2
+  ([runs/r27_clock_hold_area.rst](runs/r27_clock_hold_area.rst)). The rest
+  needs an RTL change, which was not made. The layout routes clean and meets
+  timing, so the outline was not grown.
+* Five mutants of the sign-off command's draw survive (86.7% and 95% caught,
   bars 85% and 70%), each with its reason in the specification, section
   Mutants.
 
 ## Targets and results
 
 Figures name the run that gave them, and the run table in `runs/runs.rst`
-names each run's commit. Run r24 is the layout of the changed RTL (RTL and flow
-at commit 1755788), and r25 the whole recorded sign-off run of release 1.1 on
-it, at commit 0c97b6e. Paths through the SRAMs, power and IR drop rest on the
+names each run's commit. Run r27 is the layout of release 1.2 (commit
+bebfc19 for its flow, b3e4233 with its views), and r28 the whole recorded
+sign-off run on it. Paths through the SRAMs, power and IR drop rest on the
 SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| root clock | 1.1 GHz (909 ps) | setup slack +61.7 ps at SS, functional mode (arbiter grant to the command queue pick) | r25 |
-| hold, SS and FF | both modes | worst +4.9 ps (shift mode, FF, input `reg_addr[0]`); +7.0 ps in the functional mode (FF) | r25 |
-| crossing slack | positive per pair and corner | worst setup +284.4 ps (SS), hold +10.5 ps (FF) | r24 |
-| skew | 60 ps per domain | at most 59.9 ps at SS (clk_host, SRAM pins), 40.5 ps at FF; divided edges within -1.8 to +55.2 ps of the root in timed simulation | r24 |
-| insertion | 380 ps, 450 ps through the dividers | 352.7 ps clk_dfi, 358.4 ps clk_host (375.1 ps at SRAM pins), 331.2 ps clk_reg at SS | r24 |
-| clock-pin slew | 60 ps at TT | 50.4 ps | r25 |
-| cells | about 82,000 | 94,039 synthesized at 12 merge entries (and 22 macros), 120,420 routed | r24 |
-| die area | at most 35,010 um2 | 35,007 um2, 264.6 x 132.3 um | r25 |
-| utilization | 66% in a 2:1 rectangle | 70.6% placed, 74.6% routed (listed) | r24 |
-| SLVT share | at most 32% | 4.2% of cells | r24 |
+| root clock | 1.1 GHz (909 ps) | setup slack +49.2 ps at SS, functional mode (command queue `hit` to `pick`) | r28 |
+| hold, SS and FF | both modes | worst +6.1 ps (shift mode, FF, input `dfi0_rddata[26]`); +7.5 ps in the functional mode (FF) | r28 |
+| crossing slack | positive per pair and corner | worst setup +263.2 ps (SS), hold +18.2 ps (FF) | r27 |
+| skew | 60 ps per domain | at most 29.5 ps at SS and 29.3 ps at FF, SRAM pins included; 20.1 ps at crossing flops; divided edges within -7.2 to +20.9 ps of the root in timed simulation | r27 |
+| insertion | 380 ps, 450 ps through the dividers | 331.7 ps clk_dfi, 338.8 ps clk_host (341.2 ps at SRAM pins), 326.4 ps clk_reg at SS | r27 |
+| clock-pin slew | 60 ps at TT | 48.0 ps | r28 |
+| cells | about 82,000 | 91,330 synthesized at 12 merge entries (and 22 macros), 120,156 routed | r27 |
+| die area | at most 35,010 um2 | 35,007 um2, 264.6 x 132.3 um | r28 |
+| utilization | 66% in a 2:1 rectangle | 70.3% placed, 74.8% routed (listed) | r27 |
+| SLVT share | at most 32% | 4.3% of cells | r27 |
 | merge entries | 12 to 64 | 12, the value nearest 82,000 cells | r02 |
-| partial-write interval | at most 4.0 clk_host cycles | 11.96 at 12 entries (seeds 1 to 5: 11.43 to 12.61), 11.89 to 12.50 at 64 (miss) | r25, r24 |
-| full-write interval | | 6.16 and 6.13 at 12 entries | r25 |
-| residency | under 256 clk_host cycles | window 171 at 12 entries; every write of every bench run under 256 (longest 208, scrub run); 64 entries: workloads 176.5 to 202.5, full-write run 337 (miss) | r25, r24 |
-| static IR drop | 3% per rail | VDD 1.74% (12.2 mV), VSS 1.77% (12.4 mV) at 115.8 mW | r25 |
-| DRC, LVS | clean | clean as the sign-off command runs them (76 of 378 windows of the deck) | r25 |
-| router | no marker | none | r24 |
-| coverage, mutants | 90%, bars of the command | 99.7% lines, 99.5% branches; mutants 86.7% and 90% | r25 |
-| equivalence, scan flush | proved, every chain | routed netlist proved against the synthesized one; 133 of 79,475 RTL compare points rest on random cycles; 16 chains flushed | r25 |
+| partial-write interval | at most 4.0 clk_host cycles | 11.96 at 12 entries (seeds 1 to 5: 11.43 to 12.61), 11.89 to 12.50 at 64 (miss) | r28, r24 |
+| full-write interval | | 6.16 and 6.13 at 12 entries | r28 |
+| residency | under 256 clk_host cycles | window 171 at 12 entries; every write of every bench run under 256 (longest 208, scrub run); 64 entries: workloads 176.5 to 202.5, full-write run 337 (miss) | r28, r24 |
+| static IR drop | 3% per rail | VDD 1.74% (12.2 mV), VSS 2.13% (14.9 mV) at 116.1 mW | r28 |
+| DRC, LVS | clean | clean as the sign-off command runs them; DRC on all 356 windows that it draws, by 24 draws, LVS traced on the whole GDS | r28, r29 |
+| router | no marker | none | r27 |
+| coverage, mutants | 90%, bars of the command | 99.7% lines, 99.5% branches; mutants 86.7% and 95% | r28 |
+| equivalence, scan flush | proved, every chain | routed netlist proved against the synthesized one by the command and against the RTL by the project's equivalence check; 159 of 79,475 of the command's RTL compare points rest on random cycles; 16 chains flushed | r28 |
 
 ## Use
 
@@ -124,13 +134,15 @@ files.
 | `make edge-sim` | timed gate-level simulation of the divided clock edges across every reset, with the layout's delays at SS and FF |
 | `make images`, `make run-images RUN=rNN` | the six layout pictures, and their small copies in `runs/` |
 | `make layout-report` | the five worst setup and hold paths of each mode and corner, utilization, SLVT share, clock trees and crossings of the layout |
+| `make hold-compare SIGNOFF_DIR=...` | the flow's 20 worst hold ends of each mode at FF beside those of a sign-off run of the same layout |
+| `make area-breakdown AREA_LAYOUT=... AREA_BASE_LAYOUT=...` | cells, area and registers by unit, and the cells that each flow step adds, against a second layout |
 | `make pin-table` | the pin table of the integration notes, generated from the abstract LEF in `views/` |
 | `make bench64` | the testbench at 64 merge entries |
 | `make xcheck` | four-state simulation: every control output known after the minimum resets |
 | `make model` | the two Murphi models (outside CI) |
 | `make signoff` | the layout and views, the whole sign-off run, then the own checks (equivalence, scan flush, clock and crossing reports, four-state check, the 64-entry bench, the crossing checks and the floorplan check) |
 
-The hand-off views in `views/` are those of run r24. The netlist, SPEF and GDS
+The hand-off views in `views/` are those of run r27. The netlist, SPEF and GDS
 are build products: `views/manifest.txt` gives the size and SHA-256 of each,
 and the release notes record them. Integration is described in
 [doc/integration.rst](doc/integration.rst).
