@@ -8,8 +8,9 @@ made from a clean checkout with an empty ``build/`` by one
 and the views, ran the whole sign-off command (run r28, 63 minutes) and then
 the own checks. The clean checkout rebuilt the layout of r27 byte for byte
 (the same final DEF, and the same view manifest). The notes and the run's
-record were added by a later commit, which differs from b3e4233 only in
-``runs/``, ``README.md`` and documents. The release is named by its commit and
+records were added by later commits, which differ from b3e4233 only in
+``runs/``, ``README.md``, documents, a log excerpt in ``tools/`` and the
+window map of ``scripts/drc_windows.py``. The release is named by its commit and
 carries no tag.
 
 The layout of release 1.1 (commit 0c97b6e) is rebuilt by checking that commit
