@@ -695,7 +695,11 @@ Scan and clock gating
   count (largest remainder, at least one each), so the register domain gets
   one and clk_dfi and clk_host share the other 15. Within a domain the flops
   are cut into vertical strips of equal count after placement, one strip a
-  chain, walked in bands of rows that alternate direction.
+  chain, walked in bands of rows that alternate direction. Once the clock
+  trees are built the strips are cut again from the placed flops and walked
+  one clock leaf at a time, so that neighbours in a chain mostly share a leaf
+  buffer and their SI hops need no hold delay cells. The chains keep their
+  domains, lengths and ports.
 * Registers are mapped to DFFHQN and swapped for SDFH before placement. Both
   have only QN, so a chain inverts from one flop to the next.
 * No chain ends on a synchronizer's first stage. That flop can go metastable

@@ -43,7 +43,7 @@ $(BUILD)/pdn.inputs: $(BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl FORCE
 $(BUILD)/place.inputs: $(BUILD)/3_pdn.odb $(SDC_ALL) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/place.tcl FORCE
 	$(hash_inputs)
 
-$(BUILD)/cts.inputs: $(BUILD)/4_place.odb $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/cts.tcl FORCE
+$(BUILD)/cts.inputs: $(BUILD)/4_place.odb $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/scan.tcl flow/cts.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD)/route.inputs: $(BUILD)/5_cts.odb $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/route.tcl FORCE

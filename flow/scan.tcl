@@ -81,7 +81,7 @@ proc location {inst} {
 # Flops of each domain are cut into vertical strips of equal count, one strip a chain, and each
 # strip is walked in bands of rows that alternate direction. A synchronizer's first stage must not
 # be fed by another flop, so it always opens its chain from the scan input pin.
-proc stitch_chains {chain_count record_file} {
+proc stitch_chains {chain_count record_file {order band}} {
     set block [ord::get_db_block]
     set test_mode [port_net test_mode]
     set flops {}
@@ -116,7 +116,11 @@ proc stitch_chains {chain_count record_file} {
         set per_chain [expr {double([llength $sorted]) / $ways}]
         for {set way 0} {$way < $ways} {incr way} {
             set strip [lrange $sorted [expr {round($way * $per_chain)}] [expr {round(($way + 1) * $per_chain) - 1}]]
-            set ordered [lsort -command [list band_order $band] $strip]
+            if {$order eq "leaf"} {
+                set ordered [leaf_order $band $strip]
+            } else {
+                set ordered [lsort -command [list band_order $band] $strip]
+            }
             set first {}
             set rest {}
             foreach entry $ordered {
@@ -127,13 +131,23 @@ proc stitch_chains {chain_count record_file} {
             foreach entry [concat $first $rest] {
                 set inst [lindex $entry 0]
                 [$inst findITerm SI] connect $previous
-                set previous [net_of $inst QN]
+                if {[info exists ::scan_output([$inst getName])]} {
+                    set previous $::scan_output([$inst getName])
+                } else {
+                    set previous [net_of $inst QN]
+                }
                 if {$previous eq "NULL"} {
                     set previous [odb::dbNet_create $block "scan_q_[$inst getName]"]
                     [$inst findITerm QN] connect $previous
                 }
             }
-            connect_scan_out $chain $previous $test_mode
+            if {$order eq "leaf"} {
+                set gate [$block findInst "scan_out_gate_$chain"]
+                if {$gate eq "NULL"} { error "chain $chain has no scan output gate" }
+                [$gate findITerm A] connect $previous
+            } else {
+                connect_scan_out $chain $previous $test_mode
+            }
             puts $record "chain $chain $domain [llength $ordered]"
             incr chain
         }
@@ -169,4 +183,107 @@ proc connect_scan_out {chain last_net test_mode} {
     [$gate findITerm A] connect $last_net
     [$gate findITerm B] connect $test_mode
     [$gate findITerm Y] connect $out_net
+}
+
+# CHAIN ORDER BEHIND THE TREE
+# The first stitch follows the first placement, and neighbours in a chain then hang on different
+# clock leaves, so that each hop between leaves needs hold delay cells in front of its SI pin.
+# Behind the tree each strip is walked one leaf net at a time, the leaves in bands of rows as before
+# and the flops of a leaf from the nearest one onwards. The strips, their domains and lengths stay.
+proc leaf_order {band strip} {
+    set groups [dict create]
+    foreach entry $strip {
+        dict lappend groups [[net_of [lindex $entry 0] CLK] getName] $entry
+    }
+    set centres {}
+    dict for {leaf entries} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $entries {
+            set sum_x [expr {$sum_x + [lindex $entry 1]}]
+            set sum_y [expr {$sum_y + [lindex $entry 2]}]
+        }
+        set count [llength $entries]
+        lappend centres [list $leaf [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    }
+    set ordered {}
+    set last_x ""
+    set last_y ""
+    foreach centre [lsort -command [list band_order $band] $centres] {
+        set rest [dict get $groups [lindex $centre 0]]
+        if {$last_x eq ""} { lassign [lindex $rest 0] - last_x last_y }
+        while {[llength $rest]} {
+            set best 0
+            set best_distance ""
+            set index 0
+            foreach entry $rest {
+                set distance [expr {abs([lindex $entry 1] - $last_x) + abs([lindex $entry 2] - $last_y)}]
+                if {$best_distance eq "" || $distance < $best_distance} { set best $index; set best_distance $distance }
+                incr index
+            }
+            set entry [lindex $rest $best]
+            set rest [lreplace $rest $best $best]
+            lappend ordered $entry
+            lassign $entry - last_x last_y
+        }
+    }
+    return $ordered
+}
+
+# The register whose scan data a net carries, through buffers
+proc scan_source {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} { return $inst }
+        if {![string match BUF* $master]} { return "" }
+        set net [net_of $inst A]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# A register whose output net the tree keeps untouched, such as a clock divider, passes its scan
+# data on through the net that fed its old successor
+proc restitch_chains {chain_count record_file} {
+    array unset ::scan_output
+    set block [ord::get_db_block]
+    set orphans {}
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[$inst isDoNotTouch]} {
+            lappend fixed $inst
+            $inst setDoNotTouch 0
+        }
+        set iterm [$inst findITerm SI]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set source [scan_source $net]
+        if {$source ne "" && [[net_of $source QN] isDoNotTouch]} { set ::scan_output([$source getName]) $net }
+        $iterm disconnect
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+                lappend orphans [$other getInst]
+            }
+        }
+    }
+    set removed 0
+    foreach buffer [lsort -unique $orphans] {
+        set out [[$buffer findITerm Y] getNet]
+        if {$out ne "NULL" && [llength [$out getITerms]] > 1} continue
+        if {$out ne "NULL" && [$out getName] in [lmap {name net} [array get ::scan_output] { $net getName }]} continue
+        odb::dbInst_destroy $buffer
+        if {$out ne "NULL" && [llength [$out getBTerms]] == 0} { odb::dbNet_destroy $out }
+        incr removed
+    }
+    stitch_chains $chain_count $record_file leaf
+    foreach inst $fixed { $inst setDoNotTouch 1 }
+    foreach {name net} [array get ::scan_output] { puts "Scan: $name passes its scan data on through [$net getName]" }
+    puts "Scan: chains stitched again by clock leaf, $removed scan buffers removed"
 }
