@@ -55,10 +55,12 @@ foreach port [concat [all_inputs] [all_outputs]] {
 puts "ECO: $port_buffers port buffers"
 
 # The sign-off extraction read two slews 4% above this one's, just over the limit of 320 ps at SS,
-# so the limits are repaired with a margin of 10%
-unset_case_analysis [get_ports scan_en]
+# so the limits are repaired with a margin of 10%. The nets that test_mode holds constant carry no
+# slew under case analysis, but sign-off checks them, and in run r30 an inverter of test_mode drove
+# ten loads at 506 ps. Its case analysis is lifted for these repairs like that of scan_en.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
 # Hold is repaired to 6 ps, which sign-off reads within 0.1 ps in the functional mode
@@ -106,7 +108,9 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 legalize_changed $block $masters
 global_route -end_incremental
 

@@ -36,6 +36,10 @@ foreach scene {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/final_limits.txt
 write_hold_ends func
 
+# Limits with scan_en and test_mode free, since sign-off also checks the nets that they hold constant
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/final_open_limits.txt
+
 # SHIFT MODE
 read_mode_constraints shift $::env(SHIFT_SDC_FILE)
 report_clock_slack $::env(RESULTS_DIR)/final_shift_slack.txt

@@ -43,6 +43,25 @@ for name in ("final_slack.txt", "final_shift_slack.txt"):
         if wns < 0 and key not in listed:
             failures.append(f"{clock} {check} slack {wns:+.1f} ps")
 
+# Slew, capacitance and fanout limits in both modes, and with scan_en and test_mode free
+for name in ("final_limits.txt", "final_shift_limits.txt", "final_open_limits.txt"):
+    path = build / name
+    if not path.exists():
+        sys.exit(f"check_route: {path} is missing")
+    over = []
+    for row in path.read_text().splitlines():
+        line = row.strip()
+        if not line or re.fullmatch(r"max (slew|capacitance|fanout)", line) or line.startswith("Pin ") \
+                or re.fullmatch(r"-+", line):
+            continue
+        if re.fullmatch(r"\S+\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)", line):
+            over.append(line.split()[0])
+            continue
+        sys.exit(f"check_route: unreadable line in {path}: {row!r}")
+    print(f"{name}: {len(over)} pins over their limits")
+    if over and "flow_limits" not in listed:
+        failures.append(f"{len(over)} pins over their limits in {name}, first {over[0]}")
+
 for failure in failures:
     print(f"check_route FAIL: {failure}")
 if failures:
