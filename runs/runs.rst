@@ -338,3 +338,14 @@ adjusted capacity; area is standard-cell area in um2.
      - not read
      - not read
      - `DRC windows <r29_drc_windows.rst>`_
+   * - r30
+     - d2c9255
+     - flow from placement with the scan chains stitched again by clock leaf after the tree, and the limits of the test_mode nets repaired; slack spent on area at placement and after routing tried, not taken
+     - +52.0 (sign-off +60.9)
+     - 0
+     - +5.2 (shift, FF, sign-off)
+     - 12
+     - 0
+     - 91,330 synthesized / 114,305 routed
+     - 17,107 placed, 18,051 routed (cells and taps)
+     - `scan order <r30_scan_order.rst>`_, `r30 summary <r30_layout_summary.txt>`_
