@@ -582,6 +582,11 @@ module rse_merge_buffer
   logic [M-1:0][17:0] adm_row;
   logic [M-1:0][M-1:0] same_bank;
   logic [M-1:0][M-1:0] same_row;
+  logic [N-1:0] tag_load;
+  logic [N-1:0] scrub_same_bank;
+  logic [N-1:0] scrub_same_row;
+  logic [N-1:0] new_same_bank;
+  logic [N-1:0] new_same_row;
   logic [M-1:0] row_first;
   logic [M-1:0][RW-1:0] row_count;
   logic bank_room;
@@ -602,11 +607,43 @@ module rse_merge_buffer
     adm_row[N+1] = h2_line[24:7];
   end
 
+  // Two entries are compared when either of them loads its tag, and the result is held, so
+  // that only the lines in H1 and H2 meet every entry's comparators. The tag comes from H2
+  // or the scrub address, whose comparisons with the entries are needed here anyway. Scan
+  // enable opens every tag's clock gate, so all tags then take one line and every pair is equal.
+  assign tag_load = ent_alloc | ent_claim;
+
+  for (genvar i = 0; i < N; i++) begin : g_new_pair
+    assign scrub_same_bank[i] = (ent_tag[i][30:25] == scrub_req_addr[30:25]);
+    assign scrub_same_row[i] = (ent_tag[i][24:7] == scrub_req_addr[24:7]);
+    assign new_same_bank[i] = do_alloc ? same_bank[i][N+1] : scrub_same_bank[i];
+    assign new_same_row[i] = do_alloc ? same_row[i][N+1] : scrub_same_row[i];
+  end
+
   for (genvar i = 0; i < M; i++) begin : g_adm_row
     for (genvar j = 0; j < M; j++) begin : g_adm_col
       if (j == i) begin : g_self
         assign same_bank[i][j] = 1'b1;
         assign same_row[i][j] = 1'b1;
+      end else if (j > i && j < N) begin : g_stored
+        logic bank_equal;
+        logic row_equal;
+
+        always_ff @(posedge clk_host) begin
+          if (scan_en) begin
+            bank_equal <= 1'b1;
+            row_equal <= 1'b1;
+          end else if (tag_load[i]) begin
+            bank_equal <= new_same_bank[j];
+            row_equal <= new_same_row[j];
+          end else if (tag_load[j]) begin
+            bank_equal <= new_same_bank[i];
+            row_equal <= new_same_row[i];
+          end
+        end
+
+        assign same_bank[i][j] = bank_equal;
+        assign same_row[i][j] = row_equal;
       end else if (j > i) begin : g_upper
         assign same_bank[i][j] = (adm_bank[i] == adm_bank[j]);
         assign same_row[i][j] = (adm_row[i] == adm_row[j]);
@@ -702,10 +739,7 @@ module rse_merge_buffer
   // between its RMW read and its WR, so the claim waits for the line's stage read.
   logic [N-1:0] scrub_bank_held;
 
-  for (genvar i = 0; i < N; i++) begin : g_scrub_held
-    assign scrub_bank_held[i] = reserving[i] & (ent_tag[i][30:25] == scrub_req_addr[30:25])
-                              & (ent_tag[i][24:7] != scrub_req_addr[24:7]);
-  end
+  assign scrub_bank_held = reserving & scrub_same_bank & ~scrub_same_row;
 
   assign scrub_conflict = (|(scrub_match & ~ent_free)) | do_alloc | (h1_write_valid & (h1_line == scrub_req_addr))
                         | (|scrub_bank_held);
