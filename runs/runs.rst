@@ -349,3 +349,14 @@ adjusted capacity; area is standard-cell area in um2.
      - 91,330 synthesized / 114,305 routed
      - 17,107 placed, 18,051 routed (cells and taps)
      - `scan order <r30_scan_order.rst>`_, `r30 summary <r30_layout_summary.txt>`_
+   * - r31
+     - 1285afe
+     - flow from synthesis with the bank admission on stored pair bits (RTL), the layout of release 1.2
+     - +54.9
+     - 0
+     - +6.7 (functional, FF, flow)
+     - 10
+     - 0
+     - 88,694 synthesized / 110,803 routed
+     - 16,705 placed, 17,764 routed (cells and taps)
+     - `admission and area <r31_admission_area.rst>`_
