@@ -49,7 +49,7 @@ check-floorplan: $(BUILD)/4_place.odb
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks xcheck bench64 bench-crossings check-floorplan || status=1; \
+	$(MAKE) -k checks xcheck bench64 bench-crossings check-floorplan admission-proof || status=1; \
 	exit $$status
 
 clean:
