@@ -3,7 +3,6 @@
 the map of the windows that several such lists cover."""
 import glob
 import math
-import statistics
 import sys
 
 import klayout.db as db
@@ -51,26 +50,33 @@ def main():
     if not files:
         fail(f"no window GDS in {folder}")
 
-    # A window's shapes reach past its edges where cells straddle them, so its centre is taken as
-    # the median centre of the short shapes on every layer but the die boundary
+    # A window's shapes reach past its edges where cells and some wires straddle them, and layers
+    # that cross the whole die are left out. Each other layer's box votes for the grid windows it
+    # overlaps, by the area of the overlap. The median of their centres, used before, put a window
+    # whose cells stand at one side into the next column (run r33).
+    cell_width = width / columns
+    cell_height = height / rows
     found = set()
     for path in files:
         layout = db.Layout()
         layout.read(path)
         top = layout.top_cell()
-        xs, ys = [], []
+        votes = {}
         for layer in layout.layer_indexes():
             if layout.get_info(layer).layer == BOUNDARY_LAYER:
                 continue
             box = top.dbbox_per_layer(layer)
             if box.empty() or box.width() > 25 or box.height() > 25:
                 continue
-            xs.append(box.center().x)
-            ys.append(box.center().y)
-        if not xs:
+            for row in range(max(0, int(box.bottom // cell_height)), min(rows, int(box.top // cell_height) + 1)):
+                for column in range(max(0, int(box.left // cell_width)), min(columns, int(box.right // cell_width) + 1)):
+                    window = db.DBox(column * cell_width, row * cell_height, (column + 1) * cell_width, (row + 1) * cell_height)
+                    overlap = box & window
+                    if not overlap.empty():
+                        votes[(row, column)] = votes.get((row, column), 0.0) + overlap.area()
+        if not votes:
             fail(f"{path} holds no shape to place it")
-        row = int(statistics.median(ys) // (height / rows))
-        column = int(statistics.median(xs) // (width / columns))
+        row, column = max(votes, key=votes.get)
         if (row, column) in found:
             fail(f"{path} falls on window {row} {column} a second time")
         found.add((row, column))
