@@ -207,3 +207,8 @@ Later changes
      - medium
      - A scrub claim waits while a host line that has had its RMW read, or has been selected for it, holds another row of the claim's bank.
      - bench: scrub run at seed 4, every-write residency (run r24)
+   * - C12
+     - No failing case found. The bank admission now holds the bank and row equality of each pair of merge entries in two registers (132 per buffer at 12 entries, 4,032 at 64), written from the H2 or scrub comparisons when either entry of the pair loads its tag. A held bit can differ from the comparison of the current tags only before either entry of the pair has loaded since power-up, and a pair is read only while both of its entries are in use. A tag changes only on its entry's allocation or claim, and at most one entry loads in a cycle, because the free pick is one-hot and a claim is refused while H2 allocates. An entry leaves FREE only by a load, so the later of the two loads since the last reset has written the pair. Host reset in mid-traffic, cancel, free and reuse keep this, and an unknown or random power-up value is written before its first use. We checked 12 and 64 entries.
+     - none
+     - None needed. The comment is not quite right in two places. The scrub address also meets every entry's comparators, and the sentence on scan enable holds for the RTL only. In the scanned netlist, shift loads chain data into the tags and the pair registers alike. The scan_en term is never seen there, since scan_en is held at 0 in function and the scan input is selected in shift. After shift the block therefore needs ``rst_host_n`` before function, as it did before this change for the entry states and the occupancy count. The term is harmless (held at 0 by the functional constraints and by equivalence) and adds 264 loads to scan_en at 12 entries, so it can stay. The comment is left as it stands in release 1.2 and is listed for rewording.
+     - Review miter of the old and new block, run from a build folder and not committed, which compares every output each cycle and checks every pair in use against its tags. It ran for 200,000 cycles at seeds 1 to 3 at 12 and 64 entries, with host resets, scrub claims and bank rows 0 to 3, and for 100,000 cycles with scan_en pulses, and three mutants of the pair logic fail it. From a random two-state start (50,000 cycles, seeds 3 and 4) only stage data differed at 64 entries, as it also did with the new block against a copy of itself, since the two copies start with different macro contents. A bounded check of the pair rule, with the clock gates taken as enables and the macros' read data left free, passed 24 cycles from reset at 12 entries, and the four-state reset check passed without host traffic. Not run: the bench, synthesis, equivalence and scan flush of a new netlist. An unbounded proof was tried and did not finish.
