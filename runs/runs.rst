@@ -318,7 +318,7 @@ adjusted capacity; area is standard-cell area in um2.
      - `clock, hold and area <r27_clock_hold_area.rst>`_, `r27 hold ends <r27_hold_compare.txt>`_, `r27 summary <r27_layout_summary.txt>`_, `r27 paths <r27_worst_paths.txt>`_, `r27 edges <r27_edge_sim.txt>`_
    * - r28
      - b3e4233
-     - whole recorded sign-off from a clean checkout, release 1.2: SIGNOFF OPEN (28 groups pass, goals open on the listed partial-write interval)
+     - whole recorded sign-off from a clean checkout of the first candidate for release 1.2, superseded by r32: SIGNOFF OPEN (28 groups pass, goals open on the listed partial-write interval)
      - +49.2
      - 0
      - +6.1 (shift, FF)
@@ -326,7 +326,7 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - 91,308 (sign-off count)
      - 18,389
-     - `release 1.2 <release_1.2.rst>`_, `r28 excerpt <r28_signoff.txt>`_
+     - `r28 excerpt <r28_signoff.txt>`_
    * - r29
      - b3e4233
      - DRC of the sign-off command with further seeds on the layouts of r27 and r24, until every window that the command draws was checked
@@ -359,4 +359,26 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - 88,694 synthesized / 110,803 routed
      - 16,705 placed, 17,764 routed (cells and taps)
-     - `admission and area <r31_admission_area.rst>`_
+     - `admission and area <r31_admission_area.rst>`_, `r31 paths <r31_worst_paths.txt>`_, `r31 summary <r31_layout_summary.txt>`_, `edge simulation <r31_edge_sim.txt>`_
+   * - r32
+     - 2f0b492
+     - whole recorded sign-off from a clean checkout, release 1.2: SIGNOFF OPEN (28 groups pass, goals open on the listed partial-write interval)
+     - +59.8
+     - 0
+     - +6.6 (shift, FF)
+     - not read
+     - 0
+     - 88,672 (sign-off count)
+     - 17,561
+     - `release 1.2 <release_1.2.rst>`_, `r32 excerpt <r32_signoff.txt>`_, `hold compare <r32_hold_compare.txt>`_
+   * - r33
+     - 2f0b492
+     - DRC of the sign-off command with further seeds on the layout of r31
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - `DRC windows <r33_drc_windows.rst>`_
