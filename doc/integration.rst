@@ -9,19 +9,22 @@ the chip grid's M8 and M9 straps drawn over it. These notes give what the chip
 needs to place, clock, reset, time, power and test it. Port protocols are in
 *Salatiga-RSE: the interface*.
 
-The current layout is that of run r27. It holds the RTL with the three changes
+The current layout is that of run r31. It holds the RTL with the four changes
 made after the freeze. Refresh yields the rank to queued engine requests, and
 the drain picks the oldest entry, forms rank batches and holds a line's bank
 against lines to other rows of it (run r20). The marks table forwards an
 auto-mark that is not yet written to the next line of its region (run r21).
 The port admits a write only while no bank holds lines of more rows than
 ``MERGE_CTRL`` bank rows (reset 1), holds the buffer's occupancy to the rate it
-last achieved, and a scrub claim waits for a held row (run r24). Run r27 laid
-the same RTL out again from synthesis inside the same outline, with the SRAM
-clock buffers beside their leaves and the flow timed on the sign-off
-extraction. Figures marked r27 are read from that layout (*Runs*, record r27),
-and figures marked r28 come from the whole sign-off run on it. The views in
-``views/`` are built from the same layout.
+last achieved, and a scrub claim waits for a held row (run r24). The
+admission rule keeps the bank and row equality of each pair of stored entries
+in registers, written when an entry loads its tag, with the same behaviour at
+every port (run r31). Run r31 laid the block out from synthesis inside the same
+outline, with the SRAM clock buffers beside their leaves, the flow timed on the
+sign-off extraction and the scan chains stitched again by clock leaf after the
+tree (run r30). Figures marked r31 are read from that layout (*Runs*, record
+r31), and figures marked r32 come from the whole sign-off run on it. The views
+in ``views/`` are built from the same layout.
 
 Pins
 ====
@@ -55,29 +58,29 @@ must stay one group at the chip level, with no clock groups or false paths
 among them.
 
 Insertion is the largest arrival at register clock pins from the ``clk_dfi``
-pin, in the functional mode (r27, project clock report).
+pin, in the functional mode (r31, project clock report).
 
 ==========  ========  =========================  ==========================  =========
 clock       period    insertion at SS            insertion at FF             limit
 ==========  ========  =========================  ==========================  =========
-clk_dfi     909 ps    331.7 ps                   210.5 ps                    380 ps
-clk_host    1818 ps   338.8 ps, SRAMs 341.2 ps   215.5 ps, SRAMs 213.1 ps    450 ps
-clk_reg     3636 ps   326.4 ps                   197.5 ps                    450 ps
+clk_dfi     909 ps    329.6 ps                   199.5 ps                    380 ps
+clk_host    1818 ps   331.8 ps, SRAMs 342.3 ps   214.2 ps, SRAMs 219.2 ps    450 ps
+clk_reg     3636 ps   310.4 ps                   183.4 ps                    450 ps
 scan_clk    10 ns     shift mode only
 ==========  ========  =========================  ==========================  =========
 
-Skew inside a domain, SRAM clock pins included, is at most 29.5 ps at SS
-(clk_dfi) and 29.3 ps at FF, and between crossing flops at most 20.1 ps at SS
-and 17.7 ps at FF (r27). The SRAM figures rest on the SRAMs' typical-only
+Skew inside a domain, SRAM clock pins included, is at most 36.1 ps at SS
+(clk_host) and 28.2 ps at FF, and between crossing flops at most 24.5 ps at SS
+and 30.8 ps at FF (r31). The SRAM figures rest on the SRAMs' typical-only
 views. The Liberty views include these
 insertions in their arcs, and the chip's tree must allow for them.
 
 A timed simulation of the divided edges on the extracted layout, with each
 reset pin asserted in turn, passes at SS and FF. It watches all 40 SRAM clock
 pins beside the earliest and latest flops of each tree. It finds every watched
-clk_host edge within -7.2 to +20.9 ps of its root edge at SS and -6.1 to +12.9
-ps at FF, and at most 11.7 ps (SS) and 9.1 ps (FF) of skew at a crossing pair
-(r27).
+clk_host edge within -4.3 to +31.1 ps of its root edge at SS and +2.5 to +29.6
+ps at FF, and at most 20.8 ps (SS) and 29.7 ps (FF) of skew at a crossing pair
+(r31).
 
 The phase outputs tell logic outside which clk_dfi edges are divided edges.
 Both are registered clk_dfi outputs with a budget of 450 ps.
@@ -95,13 +98,13 @@ chip launches host port inputs on the clk_dfi edges that end a ``phase_host``
 cycle and register port inputs on those that end a ``phase_reg`` cycle, and
 captures the outputs on the same edges. In the Liberty views the two outputs
 follow ``clk_dfi`` by these delays, at the smallest slew and load of their
-tables (r27):
+tables (r31):
 
 ==============  ====================  ====================
 output          SS                    FF
 ==============  ====================  ====================
-``phase_host``  489.03 to 506.75 ps   278.99 to 281.21 ps
-``phase_reg``   377.67 to 383.43 ps   226.91 to 227.98 ps
+``phase_host``  498.76 to 506.12 ps   283.45 to 283.55 ps
+``phase_reg``   451.30 to 460.95 ps   263.10 to 264.90 ps
 ==============  ====================  ====================
 
 Crossings inside the block
@@ -126,9 +129,9 @@ clk_host, clk_reg   launch only in phase_reg_host   2, start    1, start
                     cycles
 ==================  ==============================  ==========  ==========
 
-The worst slack in the report is +263.2 ps setup (clk_dfi to clk_host) and
-+44.8 ps hold (clk_host to clk_dfi) at SS, and +539.7 ps setup (clk_dfi to
-clk_reg) and +18.2 ps hold (clk_host to clk_dfi) at FF (r27). No synchronizer
+The worst slack in the report is +283.8 ps setup and +48.1 ps hold (both
+clk_dfi to clk_reg) at SS, and +555.9 ps setup (clk_dfi to clk_reg) and
++11.7 ps hold (clk_dfi to clk_host) at FF (r31). No synchronizer
 sits among the three clocks, so the chip's crossing check should treat them as
 one synchronous group and look only at the three reset pins.
 
@@ -198,7 +201,7 @@ other ports, shift mode        all     scan_clk  0 to 4.0 ns        0 to 4.0 ns
 =============================  ======  ========  =================  =================
 
 ``test_mode`` is held by case analysis in both modes and carries no budget.
-The sign-off of r27 (run r28) timed every port against these budgets at SS, TT and FF,
+The sign-off of r31 (run r32) timed every port against these budgets at SS, TT and FF,
 and its slack and constrained groups pass.
 
 Power
@@ -213,16 +216,16 @@ rails on M1 and M2 and straps on M5 to M7.
 ==============================  ==================================  ======
 figure                          value                               run
 ==============================  ==================================  ======
-power, sustained workload, TT   116.1 mW                            r28
-supply current at 0.7 V         about 166 mA per rail               r28
-static IR drop, VDD             1.74% (12.2 mV), limit 3%           r28
-static IR drop, VSS             2.13% (14.9 mV), limit 3%           r28
+power, sustained workload, TT   115.9 mW                            r32
+supply current at 0.7 V         about 166 mA per rail               r32
+static IR drop, VDD             1.74% (12.2 mV), limit 3%           r32
+static IR drop, VSS             1.76% (12.3 mV), limit 3%           r32
 ==============================  ==================================  ======
 
-The figures come from the sign-off command's power and IR groups on the r27
-layout (run r28). Their activity is the sustained workload at seed 1 on the
-routed netlist. The worst drop of VDD lies at the data7 SRAM of sc0, and that
-of VSS at a clock leaf buffer at (66.5, 58.9) um, west of the data1 SRAMs.
+The figures come from the sign-off command's power and IR groups on the r31
+layout (run r32). Their activity is the sustained workload at seed 1 on the
+routed netlist. The worst drop of both rails lies at the data7 SRAM of sc0,
+at (254.1, 50.9) um.
 
 The drop is measured from the 12 M9 straps as ideal supplies, so the drop of
 the chip grid above them adds to it and belongs to the chip's budget. Both
@@ -273,18 +276,19 @@ Scan
 ====
 
 Full scan has 16 chains, each inside one clock domain. Chain *i* runs from
-``scan_in[i]`` to ``scan_out[i]`` (r27):
+``scan_in[i]`` to ``scan_out[i]`` (r31):
 
 ==========  =========  ===============
 chains      domain     flops per chain
 ==========  =========  ===============
-0 to 4      clk_host   1,803
-5 to 14     clk_dfi    1,623 or 1,624
+0 to 5      clk_host   1,546 or 1,547
+6 to 14     clk_dfi    1,803 or 1,804
 15          clk_reg    140
 ==========  =========  ===============
 
 The scan flops have only an inverting output, so a chain inverts from flop to
-flop. A shift takes 1,803 scan_clk cycles. Each ``scan_out`` is gated by
+flop. A shift takes 1,804 scan_clk cycles. Within each chain the flops follow
+one another leaf by leaf of the clock tree. Each ``scan_out`` is gated by
 ``test_mode`` and is low in the functional mode.
 
 To enter shift, the tester sets ``test_mode`` to 1 and then ``scan_en`` to 1.
@@ -294,10 +298,12 @@ clock glitch. In shift every flop runs on ``scan_clk`` at up to 100 MHz, the
 synchronized resets are held inactive and the SRAM enables are held low. To
 leave, ``scan_en`` goes to 0 first and ``test_mode`` last. The constraints have
 no capture mode, so capture pulses are not timed by the views. The worst shift
-hold is +7.5 ps at FF in the flow (r27), and +20.7 ps at SS and +6.1 ps at FF
-(input ``dfi0_rddata[26]``) in the sign-off of r27 (run r28). The flow's 20
-worst hold ends of each mode at FF agree with the sign-off command's within
-1.85 ps (*Runs*, record r27).
+hold is +7.6 ps at FF in the flow (r31), and +23.5 ps at SS and +6.6 ps at FF
+(input ``host_req_data[121]``) in the sign-off of r31 (run r32). The flow's 20
+worst hold ends of each mode at FF are compared with the sign-off command's in
+*Runs*, record r32. They agree within 2 ps but at the functional mode's inputs,
+where the flow reads the clk_reg and clk_host ports 6 to 7 ps worse than
+sign-off and the clk_dfi ports up to 2.6 ps better.
 
 Open items
 ==========
@@ -321,9 +327,9 @@ Open items
   *Salatiga-RSE: specification*, section *Mutants*.
 * Power and IR drop, and every timing figure at an SRAM pin, are estimates
   until the SRAMs get views at SS and FF.
-* The DRC deck of the sign-off command checked all 356 windows of the die that
-  it draws, in 24 runs with no violation, and left the markers in the rules
-  that stock blocks also break unjudged (runs r28 and r29). The 22 windows over
-  SRAMs are never drawn.
-* Utilization of the fixed outline is 70.3% at placement and 74.8% after
-  routing, against the 66% it was sized for (runs r26 and r27).
+* The DRC deck of the sign-off command checks the windows of the die that it
+  draws, and leaves the markers in the rules that stock blocks also break
+  unjudged. The windows that further draws covered on this layout are in
+  *Runs*, record r33. The windows over SRAMs are never drawn.
+* Utilization of the fixed outline is 69.1% at placement and 72.3% after
+  routing, against the 66% it was sized for (run r31).
