@@ -327,9 +327,9 @@ Open items
   *Salatiga-RSE: specification*, section *Mutants*.
 * Power and IR drop, and every timing figure at an SRAM pin, are estimates
   until the SRAMs get views at SS and FF.
-* The DRC deck of the sign-off command checks the windows of the die that it
-  draws, and leaves the markers in the rules that stock blocks also break
-  unjudged. The windows that further draws covered on this layout are in
-  *Runs*, record r33. The windows over SRAMs are never drawn.
+* The DRC deck of the sign-off command checked 367 of the die's 378 windows in
+  30 runs with no violation, and left the markers in the rules that stock
+  blocks also break unjudged (runs r32 and r33). The 11 windows left lie over
+  the two log SRAMs.
 * Utilization of the fixed outline is 69.1% at placement and 72.3% after
   routing, against the 66% it was sized for (run r31).

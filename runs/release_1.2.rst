@@ -93,6 +93,18 @@ the command queue of subchannel 1. The worst shift hold is at FF, from the
 input ``host_req_data[121]`` to ``u_host_port.in_data[121]``, and the worst
 functional hold at FF between two command queue entries on a scan input.
 
+Worst slack of run r32 by mode and corner, register and port paths together
+(output paths are also given on their own by the command, and are not the
+worst anywhere):
+
+==========  ============  ============  ============  ============
+corner      setup, func   hold, func    setup, shift  hold, shift
+==========  ============  ============  ============  ============
+SS          +59.8 ps      +26.0 ps      +785.0 ps     +23.5 ps
+TT          +224.8 ps     +15.0 ps      +819.9 ps     +15.0 ps
+FF          +279.8 ps     +9.5 ps       +838.3 ps     +6.6 ps
+==========  ============  ============  ============  ============
+
 Other figures of r32: coverage 99.4% of lines and 99.3% of branches (99.7% and
 99.5% in r28), mutants 86.7% of all (bar 85) and 90.0% of control (bar 70),
 with the survivors 2, 12, 18 and 20 of all and 90 of control, as in r28.
@@ -205,5 +217,9 @@ Open items
   section *Mutants*.
 * The comment above the pair registers in ``rse_merge_buffer.sv`` is inexact
   in two places (*Salatiga-RSE: design review*, C12). It is left as released.
-* The sign-off command judges no DRC rule that stock blocks also break, and
-  no window over an SRAM. The drc record of this layout is run r33.
+* DRC: the release run and 29 further seeds checked 367 of the 378 windows
+  with no violation (run r33). The 11 others lie over the two log SRAMs and
+  were not drawn by 96 draws. The rules that stock blocks also break are not
+  judged, and among their markers are three of GATE.ACTIVE.S.4, inside the
+  three ``AO211x2`` cells that setup repair put in, from the cell's own
+  layout.

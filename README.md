@@ -62,10 +62,13 @@ The flow's hold figures agree with the sign-off command's within 2 ps at the
 20 worst ends of the shift mode and at every register end of the functional
 mode ([runs/r32_hold_compare.txt](runs/r32_hold_compare.txt)), but not at its
 input ends (listed below).
-DRC over the windows that the sign-off command draws on this layout is
-recorded in [runs/r33_drc_windows.rst](runs/r33_drc_windows.rst). The
-windows over SRAMs are never drawn, and rules that stock blocks also break
-are not judged.
+DRC: the release run and 29 further seeds checked 367 of the 378 windows of
+this layout, with no violation
+([runs/r33_drc_windows.rst](runs/r33_drc_windows.rst)). The 11 others lie
+over the two log SRAMs, which 96 draws never reached, and rules that stock
+blocks also break are not judged. Among those markers are three of
+GATE.ACTIVE.S.4 inside the three `AO211x2` cells that setup repair put in,
+from the cell's own layout.
 
 Open, each with its figure and cause in `signoff/pending` unless noted:
 
@@ -129,7 +132,7 @@ SRAMs' typical-only views and are estimates.
 | full-write interval | | 6.16 and 6.13 at 12 entries | r32 |
 | residency | under 256 clk_host cycles | window 171 at 12 entries; every write of every bench run under 256 (longest 208, scrub run); 64 entries: workloads 176.5 to 202.5, full-write run 337 (miss) | r32, r24 |
 | static IR drop | 3% per rail | VDD 1.74% (12.2 mV), VSS 1.76% (12.3 mV) at 115.9 mW | r32 |
-| DRC, LVS | clean | clean as the sign-off command runs them; DRC windows of further draws in run r33, LVS traced on the whole GDS | r32, r33 |
+| DRC, LVS | clean | clean as the sign-off command runs them; DRC on 367 of 378 windows by 30 draws, LVS traced on the whole GDS | r32, r33 |
 | router | no marker | none | r31 |
 | coverage, mutants | 90%, bars of the command | 99.4% lines, 99.3% branches; mutants 86.7% and 90.0% | r32 |
 | equivalence, scan flush | proved, every chain | routed netlist proved against the synthesized one by the command and against the RTL by the project's equivalence check; 147 of 80,267 of the command's RTL compare points rest on random cycles; 16 chains flushed; the merge buffer proved equal to its copy before the admission change | r32 |
