@@ -147,11 +147,11 @@ Two causes were found:
   capture clock that sign-off reads 2.1 ps later make the 6.0 ps.
 * For clk_dfi and clk_host the flow takes another register as the reference at
   FF than sign-off (for clk_host ``u_return.g_capture[1].line_xq[226]``
-  against ``g_merge[0].u_merge.g_entry[9].u_entry.age[7]``). The constraint
-  helper that both read ranks the registers, in sign-off's timer, by the
-  midpoint of their rising and falling clock arrivals, and in the flow's
-  timer, which lacks the inner commands for that, by the rising arrival
-  alone, as its source reads. The clk_host difference is the sum of both
+  against ``g_merge[0].u_merge.g_entry[9].u_entry.age[7]``). The sign-off
+  command's ``at_mean_arrival`` procedure, which both read, ranks the
+  registers in sign-off's timer by the midpoint of their rising and falling
+  clock arrivals, and in the flow's timer, which lacks the inner commands for
+  that, by the rising arrival alone, as its source reads. The clk_host difference is the sum of both
   causes, which were not separated.
 
 The flow is thus pessimistic at the clk_reg and clk_host inputs and optimistic
