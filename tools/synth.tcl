@@ -34,8 +34,9 @@ foreach macro {fakeregfile_64x64 fakeram7_256x32 fakeram_256x64} {
 
 # CELLS
 # DFFHQx4 has no scan twin, so every register must map to DFFHQN for the scan swap. Scan flops and
-# clock gates come only from the layout step and the RTL wrappers.
-set_dont_use {*DFFHQx4* *DFFL* *DHL* *DLL* *SDF* *ICG* *xp*_ASAP7* *x1p*_ASAP7*}
+# clock gates come only from the layout step and the RTL wrappers. The layout of AO211x2 carries
+# markers of the deck's rule GATE.ACTIVE.S.4 inside the cell (run r33).
+set_dont_use {*DFFHQx4* *DFFL* *DHL* *DLL* *SDF* *ICG* *xp*_ASAP7* *x1p*_ASAP7* *AO211x2_ASAP7*}
 
 # REGISTERS
 set_register_policy keep
