@@ -382,3 +382,14 @@ adjusted capacity; area is standard-cell area in um2.
      - not read
      - not read
      - `DRC windows <r33_drc_windows.rst>`_
+   * - r34
+     - 54481cc
+     - reading of the RTL against the schedule on the layout of r31, stage slacks at SS: 1,881 flops not needed, 67.1% placed without them
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 16,705 placed (r31)
+     - `register inventory <r34_register_inventory.rst>`_
