@@ -25,6 +25,10 @@ foreach macro $macro_masters {
 # The small cells have poor pin access, and DFFHQx4 has no scan twin
 set_dont_use {*DFFHQx4* *DFFL* *DHL* *DLL* *ICG* *xp*_ASAP7* *x1p*_ASAP7*}
 
+# The layout of AO211x2 carries markers of the deck's rule GATE.ACTIVE.S.4 inside the cell, one in
+# each of the three that setup repair placed in the layout of r31 (run r33)
+set_dont_use {*AO211x2_ASAP7*}
+
 proc read_stage {name} {
     read_db $::env(RESULTS_DIR)/$name.odb
 }
