@@ -10,17 +10,6 @@ write_def $::env(RESULTS_DIR)/final.def
 # Taps and fill have no logic, and the simulator and the equivalence checker have no model of them
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(RESULTS_DIR)/final.v
 
-# HOLD ENDS
-# Every hold end under 30 ps at FF, for the comparison with sign-off
-proc write_hold_ends {mode} {
-    set out [open $::env(RESULTS_DIR)/final_hold_ends_$mode.txt w]
-    foreach path [find_timing_paths -path_delay min -scene ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 30] {
-        puts $out [format "%.2f %s %s" [get_property $path slack] [get_full_name [get_property $path endpoint]] \
-            [get_full_name [get_property $path startpoint]]]
-    }
-    close $out
-}
-
 # PARASITICS
 # The sign-off extraction of the layout, written by make beside the database. The constraints come
 # after it, since the port delays count from the arrivals at their reference registers.

@@ -49,10 +49,12 @@ $(BUILD)/cts.inputs: $(BUILD)/4_place.odb $(SDC_ALL) flow/setup.tcl flow/closure
 $(BUILD)/route.inputs: $(BUILD)/5_cts.odb $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/route.tcl FORCE
 	$(hash_inputs)
 
-$(BUILD)/eco.inputs: $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/eco.tcl FORCE
+$(BUILD)/eco.inputs: $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(BUILD)/6_route_references.txt $(SDC_ALL) flow/setup.tcl \
+    flow/closure.tcl flow/eco.tcl FORCE
 	$(hash_inputs)
 
-$(BUILD)/final.inputs: $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/final.tcl FORCE
+$(BUILD)/final.inputs: $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(BUILD)/7_eco_references.txt $(SDC_ALL) flow/setup.tcl \
+    flow/closure.tcl flow/final.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD)/gds.inputs: $(BUILD)/final.def FORCE
@@ -79,10 +81,10 @@ $(BUILD)/6_route.odb: $(BUILD)/route.inputs
 	$(STAGE_ENV) $(PNR) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 
 $(BUILD)/7_eco.odb: $(BUILD)/eco.inputs
-	$(STAGE_ENV) $(PNR) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+	$(STAGE_ENV) PORT_REFERENCES=$(abspath $(BUILD)/6_route_references.txt) $(PNR) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 
 $(BUILD)/final.def: $(BUILD)/final.inputs
-	$(STAGE_ENV) $(PNR) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
+	$(STAGE_ENV) PORT_REFERENCES=$(abspath $(BUILD)/7_eco_references.txt) $(PNR) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 	for corner in SS FF; do cp $(BUILD)/7_eco.spef $(BUILD)/final_$$corner.spef; done
 
 # EXTRACTION
@@ -98,6 +100,41 @@ $(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl
 	    > $(BUILD)/extract_$*.log 2>&1 || (tail -20 $(BUILD)/extract_$*.log; exit 1)
 	sed '1,10s/^\*DATE ".*"$$/*DATE ""/' $@.new > $@
 	rm $@.new
+
+# REGISTER LIBRARIES WITHOUT CLOCK GATE CONDITIONS
+# The clock gates' arc from CLK to GCLK holds only when ENA or SE is 1. OpenROAD's timer then passes
+# no edge where scan_en is held at 1, as in the shift mode, and drops the registers behind the gates
+# from the clock, which sign-off times. The copies lack that condition.
+SEQ_LIB_DIR := $(BUILD)/lib
+SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(SEQ_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/' $< > $@
+
+# PORT REFERENCES
+# Sign-off times one corner a session and counts each port delay from the register that its timer
+# finds nearest the mean clock arrival. The router's timer reads the clock arrivals 0.5 to 2.3 ps
+# off sign-off's, unevenly from register to register, while the registers nearest the mean lie
+# within a femtosecond of each other, so it cannot find the same one. Once the layout is extracted,
+# OpenROAD's timer therefore picks them in one session for each mode and corner, as sign-off does,
+# and the ECO and final stages read the picks. Arguments: DEF, SS and FF SPEF, list to write.
+define port_references
+	@mkdir -p $(dir $(4))
+	rm -f $(4).new
+	for mode in func shift; do for pair in SS:$(abspath $(2)) FF:$(abspath $(3)); do \
+	    corner=$${pair%%:*}; piece=$(abspath $(4)).$$mode.$$corner; \
+	    DEF=$(abspath $(1)) SPEF=$${pair#*:} CORNER=$$corner SDC=$(abspath sdc/$(DESIGN)_$$mode.sdc) OUT=$$piece \
+	        SEQ_LIB_DIR=$(abspath $(SEQ_LIB_DIR)) \
+	        taskset -c $(CPUS) openroad -threads $(THREADS) -no_splash -exit scripts/port_references.tcl > $$piece.log 2>&1 \
+	        || (tail -20 $$piece.log; exit 1) || exit 1; \
+	    sed "s/^/$$mode /" $$piece >> $(4).new; rm $$piece; done; done
+	mv $(4).new $(4)
+endef
+
+$(BUILD)/%_references.txt: $(BUILD)/%.def $(BUILD)/%.spef $(SEQ_LIBS) scripts/port_references.tcl scripts/read_layout.tcl \
+    $(SDC_ALL)
+	$(call port_references,$<,$(BUILD)/$*.spef,$(BUILD)/$*.spef,$@)
 
 # GDS
 # The layouts of the cells are merged into the final DEF by the platform's merge script. Its

@@ -42,15 +42,36 @@ proc read_constraints {} {
 # PORT REFERENCES
 # The constraints time each port from the register nearest the clock's mean arrival. Sign-off
 # times one corner a session, so its hold side counts from the register nearest the mean at FF and
-# its setup side from the one nearest the mean at SS. With both corners in one session the helper
-# takes a single register for both, which read some port hold paths up to 2 ps better than
-# sign-off. Delays with a reference pin therefore take the FF register for -min and the SS one for
-# -max. Before the tree there are no arrivals, and the delays pass unchanged.
+# its setup side from the one nearest the mean at SS. Delays with a reference pin therefore take the
+# FF register for -min and the SS one for -max. Once the layout is extracted, the registers are those
+# that OpenROAD's timer picked for sign-off's corners, listed in PORT_REFERENCES as "mode corner
+# clock pin", because this timer's own arrivals differ from sign-off's by more than the registers
+# nearest the mean differ from each other. Before that each scene ranks its own arrivals as sign-off
+# does, without the SRAMs, which sign-off leaves out. Before the tree there are no arrivals, and the
+# delays pass unchanged.
+proc listed_reference {clock scene} {
+    set corner [dict get {ff FF ss SS} $scene]
+    set file [open $::env(PORT_REFERENCES)]
+    set found {}
+    foreach line [split [read $file] \n] {
+        if {[llength $line] == 4 && [lindex $line 1] eq $corner && [lindex $line 2] eq $clock} { set found [lindex $line 3] }
+    }
+    close $file
+    if {$found eq ""} { error "$::env(PORT_REFERENCES) names no register of $clock at $corner" }
+    return [get_pins $found]
+}
+
 proc nearest_sink {clock scene} {
     if {[info exists ::nearest_sink($clock,$scene)]} { return $::nearest_sink($clock,$scene) }
+    if {[info exists ::env(PORT_REFERENCES)]} {
+        set ::nearest_sink($clock,$scene) [listed_reference $clock $scene]
+        return $::nearest_sink($clock,$scene)
+    }
     set sinks [::clock_arrival::sinks $clock]
     if {![dict exists $sinks $scene]} { error "no arrivals of $clock at $scene" }
-    set pins [dict get $sinks $scene]
+    set pins [dict filter [dict get $sinks $scene] script {pin time} {
+        expr {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters}
+    }]
     set mean [::clock_arrival::mean $pins]
     set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
     set ::nearest_sink($clock,$scene) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
@@ -77,6 +98,36 @@ foreach command {set_input_delay set_output_delay} {
     }
 }
 
+# HOLD MARGIN
+# The router's timer reads clock arrivals 0.5 to 2.3 ps off sign-off's, unevenly from clock to
+# clock. With sign-off's reference registers it still read hold on the layout of r31 up to 2.1 ps
+# better than sign-off at register ends and 1.5 ps at clk_dfi inputs. Every hold uncertainty is
+# therefore 3 ps larger in the flow than sign-off times, so that no hold end reads better here. The
+# missing pessimism removal on port paths only adds to the margin at the inputs.
+set hold_margin 3.0
+
+proc clock_uncertainty {args} {
+    if {"-setup" in $args} { return [::sdc_set_clock_uncertainty {*}$args] }
+    if {"-hold" ni $args} {
+        ::sdc_set_clock_uncertainty -setup {*}$args
+        set args [linsert $args 0 -hold]
+    }
+    for {set at 0} {$at < [llength $args]} {incr at} {
+        set word [lindex $args $at]
+        if {$word in {-from -to -rise_from -rise_to -fall_from -fall_to}} { incr at; continue }
+        if {[string is double -strict $word]} {
+            lset args $at [expr {$word + $::hold_margin}]
+            break
+        }
+    }
+    ::sdc_set_clock_uncertainty {*}$args
+}
+
+if {[info commands ::sdc_set_clock_uncertainty] eq ""} {
+    rename ::set_clock_uncertainty ::sdc_set_clock_uncertainty
+    proc ::set_clock_uncertainty {args} { clock_uncertainty {*}$args }
+}
+
 proc read_mode_constraints {mode file} {
     array unset ::nearest_sink
     read_sdc -mode $mode $file
@@ -92,6 +143,16 @@ proc wire_values {} {
 proc write_stage {name} {
     write_db $::env(RESULTS_DIR)/$name.odb
     write_def $::env(RESULTS_DIR)/$name.def
+}
+
+# Every hold end under 30 ps at FF, for the comparison with sign-off
+proc write_hold_ends {mode} {
+    set out [open $::env(RESULTS_DIR)/final_hold_ends_$mode.txt w]
+    foreach path [find_timing_paths -path_delay min -scene ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 30] {
+        puts $out [format "%.2f %s %s" [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+            [get_full_name [get_property $path startpoint]]]
+    }
+    close $out
 }
 
 # Worst slack and total negative slack of each clock, setup and hold

@@ -86,3 +86,25 @@ SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 hold-compare: $(BUILD)/final.def scripts/hold_compare.py
 	python3 scripts/hold_compare.py $(BUILD) $(SIGNOFF_DIR) > $(BUILD)/hold_compare.txt || (cat $(BUILD)/hold_compare.txt; exit 1)
 	grep 'widest difference' $(BUILD)/hold_compare.txt
+
+# RE-TIMING A FINISHED LAYOUT
+# The final stage's hold ends of the layout in FINAL_DIR, read again by the current flow scripts,
+# constraints and port references, beside the sign-off run on that layout. Only RETIME_DIR is written.
+FINAL_DIR ?= $(BUILD)
+RETIME_DIR := $(BUILD)/retime
+.PHONY: hold-retime
+
+$(RETIME_DIR)/final_references.txt: $(FINAL_DIR)/final.def $(FINAL_DIR)/final_SS.spef $(FINAL_DIR)/final_FF.spef $(SEQ_LIBS) \
+    scripts/port_references.tcl scripts/read_layout.tcl $(SDC_ALL)
+	$(call port_references,$(FINAL_DIR)/final.def,$(FINAL_DIR)/final_SS.spef,$(FINAL_DIR)/final_FF.spef,$@)
+
+$(RETIME_DIR)/final_hold_ends_func.txt: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final_SS.spef $(FINAL_DIR)/final_FF.spef \
+    $(RETIME_DIR)/final_references.txt $(SDC_ALL) flow/setup.tcl flow/closure.tcl flow/retime.tcl
+	RESULTS_DIR=$(abspath $(RETIME_DIR)) FINAL_DIR=$(abspath $(FINAL_DIR)) SDC_FILE=$(abspath $(SDC_FUNC)) \
+	    SHIFT_SDC_FILE=$(abspath sdc/$(DESIGN)_shift.sdc) PORT_REFERENCES=$(abspath $(RETIME_DIR)/final_references.txt) \
+	    $(PNR) flow/retime.tcl > $(RETIME_DIR)/retime.log 2>&1 || (tail -20 $(RETIME_DIR)/retime.log; exit 1)
+
+hold-retime: $(RETIME_DIR)/final_hold_ends_func.txt scripts/hold_compare.py
+	python3 scripts/hold_compare.py $(RETIME_DIR) $(SIGNOFF_DIR) > $(RETIME_DIR)/hold_compare.txt \
+	    || (cat $(RETIME_DIR)/hold_compare.txt; exit 1)
+	grep 'widest difference\|better than sign-off' $(RETIME_DIR)/hold_compare.txt

@@ -10,8 +10,11 @@ proc read_layout {def_file corner} {
     foreach vt {R L SL} { read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
     foreach macro $macros { read_lef $platform_dir/lef/$macro.lef }
 
+    # SEQ_LIB_DIR may hold run-time copies of the register libraries
+    set seq_dir $platform_dir/lib/NLDM
+    if {[info exists ::env(SEQ_LIB_DIR)]} { set seq_dir $::env(SEQ_LIB_DIR) }
     foreach vt {RVT LVT SLVT} {
-        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
         foreach group {INVBUF SIMPLE AO OA} {
             # FF has a second, later SIMPLE view of RVT; the first matches the SS release
             set found [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]]
