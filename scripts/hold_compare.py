@@ -5,6 +5,8 @@ from pathlib import Path
 
 COUNT = 20
 AGREE_PS = 2.0
+# The flow writes its slack to 0.01 ps and sign-off to 0.001 ps, so a flow end may round up to that much better
+ROUNDING_PS = 0.01
 
 
 def fail(message):
@@ -65,11 +67,19 @@ def table(title, first, second, first_name, second_name):
     return lines, widest
 
 
+def optimistic(flow, judged):
+    """Ends under 30 ps in both whose flow slack exceeds sign-off's by more than the rounding, largest first."""
+    better = [(slack - judged[end][0], end) for end, (slack, _) in flow.items()
+              if end in judged and slack - judged[end][0] > ROUNDING_PS]
+    return sorted(better, reverse=True)
+
+
 def main():
     if len(sys.argv) != 3:
         fail("usage: hold_compare.py RESULTS_DIR SIGNOFF_DIR")
     results, signoff = Path(sys.argv[1]), Path(sys.argv[2])
     out = []
+    failures = []
     for mode in ("func", "shift"):
         flow = flow_ends(results / f"final_hold_ends_{mode}.txt")
         judged = signoff_ends(signoff / "timing" / mode / "FF" / "sta.tsv")
@@ -80,8 +90,20 @@ def main():
         widest = max(flow_widest, signoff_widest)
         out.append(f"{mode}: widest difference {widest:.2f} ps, {'within' if widest <= AGREE_PS else 'beyond'} {AGREE_PS:.0f} ps"
                    f" (* marks each end beyond it)")
+        better = optimistic(flow, judged)
+        if better:
+            gain, end = better[0]
+            out.append(f"{mode}: the flow reads {len(better)} of the ends that both list better than sign-off,"
+                       f" by up to {gain:.2f} ps at {end}")
+            for gain, end in better[:COUNT]:
+                out.append(f"  {gain:+6.2f}  {end}")
+            failures.append(mode)
+        else:
+            out.append(f"{mode}: no end that both list reads better than sign-off, beyond the rounding of {ROUNDING_PS:.2f} ps")
         out.append("")
     print("\n".join(out).rstrip())
+    if failures:
+        fail(f"the flow reads hold ends better than sign-off in {' and '.join(failures)}")
 
 
 if __name__ == "__main__":
