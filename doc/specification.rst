@@ -1053,6 +1053,49 @@ Results are kept in the run records. The four-state simulation, the floorplan
 check and the scan flush pass on the placed design. The crossing report and
 the clock report need the routed database with its parasitics.
 
+Timing register ranges
+----------------------
+
+The sign-off bench sends its traffic at the reset values of the DRAM timing
+registers. Only its slot-mask case moves the spacings, to 2 and 3, and no run
+moves ``t_wrlat`` or ``t_rddata_en``. This is a weakness of that bench: a
+latency pipe or a spacing field cut below the ranges of *Salatiga-RSE: the
+interface* (for example a write-latency pipe that reaches only ``t_wrlat`` 20)
+passes every bench run, the mutants and equivalence.
+
+``make bench-range`` covers the limits with an own testbench on the RTL, with
+the DRAM model of the sign-off bench following the programmed values. Each run
+writes one setting through the register port, then sends full and partial
+writes to 32 lines, some with a stored single-device error, partial writes over
+the same lines, offered RDs of 12 of them and a patrol scrub over 16 lines with
+stored errors. It checks every line in DRAM and every WR burst, ``ERR_COUNT``
+and ``DFI_STATUS``, the data of every offered RD, and that ``wrdata_en`` and
+``rddata_en`` are 2'b11 in exactly the four cycles that start ``t_wrlat`` and
+``t_rddata_en`` after each WR and RD and 2'b00 in every other cycle. The runs
+are the reset values, ``t_rddata_en`` 2 and 33, ``t_wrlat`` 3 and 34, every
+6-bit spacing field at 63, both latencies at their lower limits together, and
+both at their upper limits with the spacings at 63. ``make bench-range-bad``
+cuts the read-enable or write-latency pipe to 20 stages and must see the cut
+copy pass at the reset values and fail at the limit (run r35).
+
+At the reset spacings the write path works only at ``t_wrlat`` 13 and 14
+(run r35). Below 13 a WR's line reaches the gearbox after its send cycle, so
+the burst goes out poisoned and ``DFI_STATUS`` is set. From 15 up, with WRs
+4 cycles apart, a line arrives while both staged lines are still waiting, and
+the gearbox's staging assertion fires. The runs at ``t_wrlat`` 3 and 34 are
+therefore listed misses. ``t_wrlat`` 34 passes with the spacings at 63,
+because the WRs are then 63 cycles apart.
+
+These runs use one seed and leave out:
+
+* spacings at their low ends (0 and 1) and mixes of limits other than the
+  three listed
+* the 8-bit RL and CWL fields, tREFI, tRFC1, tRFCsb and all-bank refresh,
+  which stay at their reset values
+* a change of the timing registers during traffic, resets and 64 merge
+  entries
+* the netlists, and residency, rate and throughput, which are not judged
+
 Mutants
 -------
 
