@@ -374,11 +374,14 @@ Returns
 ========  ======================================================================
 stage     work
 ========  ======================================================================
-capture   return from the gearbox, launched on a non-clk_host edge, sc1 waiting in
-          a skid register when both arrive together
+capture   return from the gearbox, launched on a non-clk_host edge. Both locations
+          are captured, and the line of sc1 is held in a skid register. The
+          line of sc0 is read from the gearbox's return register, which holds
+          for at least four clk_dfi cycles
 R0        one return selected, mark table read, return announced to the merge
           buffer for write-backs
-R1        decoder input with the mark
+R1        decoder input with the mark, loaded three clk_dfi cycles after an
+          sc0 launch, and three or five after an sc1 launch
 R3        decoder output, write-back decision, log record, counters
 R4        data macros written (WB_MERGE under the inverse of the current mask,
           WB_FULL whole line)

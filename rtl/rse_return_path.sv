@@ -79,17 +79,19 @@ module rse_return_path (
   endfunction
 
   // CAPTURE AND SKID
-  // Each subchannel returns at most every other cycle and sc0 always wins the
-  // selection, so the capture register of sc1 waits at most one cycle and is
-  // free again before its next return.
+  // The gearbox holds a return's line for at least four clk_dfi cycles, and R1
+  // loads three clk_dfi cycles after the launch, so the line of sc0, which
+  // always wins the selection, is read straight from the gearbox. Its location
+  // is still captured, because it addresses the mark macro in R0. Each
+  // subchannel returns at most every other cycle, so the skid register of sc1
+  // waits at most one cycle and is free again before its next return.
   logic [1:0] ret_pending_xq;
   location_t [1:0] ret_location_xq;
-  logic [1:0][639:0] ret_line_xq;
+  logic [639:0] skid_line_xq;
   logic [1:0] capture_clk;
 
   for (genvar s = 0; s < 2; s++) begin : g_capture
     location_t location_xq;
-    logic [639:0] line_xq;
 
     rse_clock_gate u_gate (
       .clk(clk_host),
@@ -100,11 +102,13 @@ module rse_return_path (
 
     always_ff @(posedge capture_clk[s]) begin
       location_xq <= location_of(ret_tag[s]);
-      line_xq <= ret_line[s];
     end
 
     assign ret_location_xq[s] = location_xq;
-    assign ret_line_xq[s] = line_xq;
+  end
+
+  always_ff @(posedge capture_clk[1]) begin
+    skid_line_xq <= ret_line[1];
   end
 
   always_ff @(posedge clk_host) begin
@@ -119,6 +123,10 @@ module rse_return_path (
   // A second sc1 return while the first still waits would overwrite it.
   skid_overrun: assert property (@(posedge clk_host) disable iff (rst_host !== 1'b0)
     !(ret_valid[1] && ret_pending_xq[1] && ret_pending_xq[0]));
+
+  // The line of sc0 is read from the gearbox until R1 loads, so the gearbox must not launch again before then.
+  gearbox_hold: assert property (@(posedge clk_host) disable iff (rst_host !== 1'b0)
+    ret_pending_xq[0] |-> ret_line[0] === $past(ret_line[0]));
 
   // ANNOUNCE
   // Registered from the same inputs as the capture, so it is valid in the
@@ -163,7 +171,7 @@ module rse_return_path (
   logic r1_valid;
   logic r1_sc;
   location_t r1_location;
-  logic [639:0] r1_line;
+  logic [639:0] r1_line_xq;
   logic r1_clk;
   logic [1:0] mark_valid;
   logic [1:0][3:0] mark_device;
@@ -189,11 +197,11 @@ module rse_return_path (
   );
 
   always_ff @(posedge r1_clk) begin
-    r1_line <= r0_sc ? ret_line_xq[1] : ret_line_xq[0];
+    r1_line_xq <= r0_sc ? skid_line_xq : ret_line[0];
   end
 
   assign dec_in_valid = r1_valid;
-  assign dec_in_line = r1_line;
+  assign dec_in_line = r1_line_xq;
   assign dec_in_mark_valid = mark_valid[r1_sc];
   assign dec_in_mark_device = mark_device[r1_sc];
 

@@ -202,11 +202,11 @@ module rse_crossing_checks;
             `RSE_DUT.u_write_stage.wrg_pending_xq, `RSE_DUT.u_write_stage.wrg_entry_xq}),
     .armed(host_armed), .host_rose, .reg_rose, .judged(judged[16]));
 
-  rse_crossing_watch #(.WIDTH(2 * (LOCATION_BITS + 640)), .NAME("u_return.g_capture[*].{location_xq, line_xq}"),
+  rse_crossing_watch #(.WIDTH(2 * (LOCATION_BITS + 640)), .NAME("u_return.{g_capture[*].location_xq, skid_line_xq, r1_line_xq}"),
                        .RULE(ON_HOST_EDGE)) u_return_capture (
     .clk_dfi,
-    .value({`RSE_DUT.u_return.g_capture[0].location_xq, `RSE_DUT.u_return.g_capture[0].line_xq,
-            `RSE_DUT.u_return.g_capture[1].location_xq, `RSE_DUT.u_return.g_capture[1].line_xq}),
+    .value({`RSE_DUT.u_return.g_capture[0].location_xq, `RSE_DUT.u_return.g_capture[1].location_xq,
+            `RSE_DUT.u_return.skid_line_xq, `RSE_DUT.u_return.r1_line_xq}),
     .armed(steady), .host_rose, .reg_rose, .judged(judged[17]));
 
   final begin
