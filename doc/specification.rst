@@ -384,7 +384,8 @@ R1        decoder input with the mark, loaded three clk_dfi cycles after an
           sc0 launch, and three or five after an sc1 launch
 R3        decoder output, write-back decision, log record, counters
 R4        data macros written (WB_MERGE under the inverse of the current mask,
-          WB_FULL whole line)
+          WB_FULL whole line) from one data register that serves both
+          subchannels, since at most one line is written back in a cycle
 ========  ======================================================================
 
 Each subchannel returns at most one line per two clk_host cycles, and the

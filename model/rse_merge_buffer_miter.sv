@@ -28,6 +28,7 @@ module rse_merge_buffer_miter
   input  wb_action_t wb_action,
   input  logic wb_uncorrectable,
   input  logic [511:0] wb_data,
+  input  logic other_write_back,                // the other subchannel's write-back
   input  logic scrub_req_valid,
   input  logic [30:0] scrub_req_addr,
   input  logic stage_valid,
@@ -46,6 +47,14 @@ module rse_merge_buffer_miter
   logic scrub_req_taken_ref, scrub_req_taken_new;
   logic [511:0] stage_data_ref, stage_data_new;
   logic [7:0] stage_poison_ref, stage_poison_new;
+
+  // R4 DATA OF THE NEW COPY
+  // The return path registers the decoder output on every write-back of either subchannel.
+  logic [511:0] r4_data_new;
+
+  always_ff @(posedge clk_host) begin
+    if (wb_valid | other_write_back) r4_data_new <= wb_data;
+  end
 
   rse_merge_buffer_ref #(
     .MERGE_ENTRIES(N)
@@ -82,7 +91,7 @@ module rse_merge_buffer_miter
     .lreq_valid(lreq_valid_new),
     .lreq(lreq_new),
     .credit_return,
-    .wb_valid, .wb_entry, .wb_action, .wb_uncorrectable, .wb_data,
+    .wb_valid, .wb_entry, .wb_action, .wb_uncorrectable, .r4_data(r4_data_new),
     .scrub_req_valid, .scrub_req_addr,
     .scrub_req_done(scrub_req_done_new),
     .scrub_req_taken(scrub_req_taken_new),
@@ -163,7 +172,6 @@ module rse_merge_buffer_miter
     `SAME(r4_merge)
     `SAME(r4_uncorrectable)
     `SAME(r4_entry)
-    `SAME(r4_data)
     `SAME(stage_poison)
     `SAME(credit_return_xq)
     `SAME(credits)
@@ -181,6 +189,12 @@ module rse_merge_buffer_miter
     `SAME(batch_rank)
     `SAME(batch_count)
     `SAME(last_group)
+  end
+
+  // The reference keeps its own R4 data, loaded only on its kept write-backs. Both start from one
+  // power-up value, as the other registers do, and the macro checks compare what they write.
+  always_comb begin
+    if (initial_step) assume (u_ref.r4_data == r4_data_new);
   end
 
   for (genvar i = 0; i < N; i++) begin : g_entry

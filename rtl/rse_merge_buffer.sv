@@ -42,7 +42,7 @@ module rse_merge_buffer
   input  logic [5:0] wb_entry,
   input  wb_action_t wb_action,
   input  logic wb_uncorrectable,
-  input  logic [511:0] wb_data,
+  input  logic [511:0] r4_data,                // written back in R4, shared by both buffers
 
   // SCRUB CLAIM
   input  logic scrub_req_valid,
@@ -323,13 +323,11 @@ module rse_merge_buffer
   assign ent_wb_complete = wb_vec & {N{wb_keep}};
   assign ent_wb_free = wb_vec & {N{wb_drop}};
 
-  // R4: WRITE-BACK DATA
+  // R4: WRITE-BACK CONTROL
   logic r4_write;
   logic r4_merge;
   logic r4_uncorrectable;
   logic [5:0] r4_entry;
-  logic r4_gclk;
-  logic [511:0] r4_data;
 
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
@@ -345,17 +343,6 @@ module rse_merge_buffer
       r4_uncorrectable <= wb_uncorrectable;
       r4_entry <= wb_entry;
     end
-  end
-
-  rse_clock_gate u_r4_gate (
-    .clk(clk_host),
-    .enable(wb_keep),
-    .test_en(scan_en),
-    .gclk(r4_gclk)
-  );
-
-  always_ff @(posedge r4_gclk) begin
-    r4_data <= wb_data;
   end
 
   // Uncorrectable return: every codeword that the host did not cover in full is poisoned
@@ -608,9 +595,11 @@ module rse_merge_buffer
   end
 
   // Two entries are compared when either of them loads its tag, and the result is held, so
-  // that only the lines in H1 and H2 meet every entry's comparators. The tag comes from H2
-  // or the scrub address, whose comparisons with the entries are needed here anyway. Scan
-  // enable opens every tag's clock gate, so all tags then take one line and every pair is equal.
+  // that only the lines in H1 and H2 and the scrub address meet every entry's comparators. The
+  // tag comes from H2 or the scrub address, whose comparisons with the entries are needed here
+  // anyway. Scan enable opens every tag's clock gate, so in the RTL all tags take one line and
+  // every pair is set equal. In the scanned netlist shift loads chain data into the pairs. Only
+  // pairs of two entries allocated since the last reset are read, and each is written then.
   assign tag_load = ent_alloc | ent_claim;
 
   for (genvar i = 0; i < N; i++) begin : g_new_pair

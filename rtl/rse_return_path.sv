@@ -25,12 +25,12 @@ module rse_return_path (
   input  logic [3:0] dec_out_device,
   input  logic [7:0] dec_out_codewords,
 
-  // write-back to the merge buffers in R3
+  // write-back to the merge buffers in R3, data in R4
   output logic [1:0] wb_valid,
   output logic [5:0] wb_entry,
   output rse_pkg::wb_action_t wb_action,
   output logic wb_uncorrectable,
-  output logic [511:0] wb_data,
+  output logic [511:0] r4_data,
 
   // status and counters
   input  logic auto_mark,
@@ -232,7 +232,6 @@ module rse_return_path (
   assign wb_valid = {dec_out_valid & r3_sc, dec_out_valid & ~r3_sc};
   assign wb_entry = r3_location.entry;
   assign wb_uncorrectable = dec_out_status == LINE_UNCORRECT;
-  assign wb_data = dec_out_data;
 
   always_comb begin
     if (!r3_location.scrub) begin
@@ -242,6 +241,21 @@ module rse_return_path (
     end else begin
       wb_action = WB_RELEASE;
     end
+  end
+
+  // R4 WRITE-BACK DATA
+  // At most one subchannel writes back in a cycle, so one register serves both merge buffers.
+  logic r4_clk;
+
+  rse_clock_gate u_r4_gate (
+    .clk(clk_host),
+    .enable(dec_out_valid),
+    .test_en(scan_en),
+    .gclk(r4_clk)
+  );
+
+  always_ff @(posedge r4_clk) begin
+    r4_data <= dec_out_data;
   end
 
   // ERROR COUNTERS

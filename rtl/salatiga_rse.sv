@@ -353,7 +353,7 @@ module salatiga_rse
   logic [5:0] wb_entry;
   wb_action_t wb_action;
   logic wb_uncorrectable;
-  logic [511:0] wb_data;
+  logic [511:0] r4_data;
   logic [1:0] scrub_req_valid;
   logic [30:0] scrub_req_addr;
   logic [1:0] scrub_req_done;
@@ -397,7 +397,7 @@ module salatiga_rse
       .wb_entry(wb_entry),
       .wb_action(wb_action),
       .wb_uncorrectable(wb_uncorrectable),
-      .wb_data(wb_data),
+      .r4_data(r4_data),
       .scrub_req_valid(scrub_req_valid[sc]),
       .scrub_req_addr(scrub_req_addr),
       .scrub_req_done(scrub_req_done[sc]),
@@ -488,7 +488,7 @@ module salatiga_rse
     .wb_entry(wb_entry),
     .wb_action(wb_action),
     .wb_uncorrectable(wb_uncorrectable),
-    .wb_data(wb_data),
+    .r4_data(r4_data),
     .auto_mark(auto_mark),
     .corrected_count(corrected_count),
     .uncorrectable_count(uncorrectable_count),
