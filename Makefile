@@ -24,7 +24,7 @@ include tools/edge_sim.mk
 all: gds
 
 # CONTINUOUS INTEGRATION
-ci: bench bench-crossings final check-route layout-check check-floorplan check-bad-inputs early equiv
+ci: bench bench-crossings bench-range final check-route layout-check check-floorplan check-bad-inputs early equiv
 
 # Testbench, mutants, design description and lock, in the sign-off command
 bench:
@@ -50,7 +50,7 @@ check-floorplan: $(BUILD)/4_place.odb
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks xcheck bench64 bench-crossings check-floorplan admission-proof || status=1; \
+	$(MAKE) -k checks xcheck bench64 bench-crossings bench-range check-floorplan admission-proof || status=1; \
 	exit $$status
 
 clean:
