@@ -14,12 +14,14 @@ read_constraints
 set_dont_touch [get_cells {u_clkgen.u_mux_dfi.u_mux u_clkgen.u_mux_host.u_mux u_clkgen.u_mux_reg.u_mux u_clkgen.u_root_delay.u_stage0 u_clkgen.u_root_delay.u_stage1}]
 
 # FIRST PLACEMENT AND STITCHING
-global_placement -skip_io -density 0.72
+global_placement -skip_io -density 0.70
 stitch_chains 16 $::env(RESULTS_DIR)/scan_chains.txt
 source [file join [file dirname [info script]] pins.tcl]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.72
+# The lowest density that the placer takes here (the cells fill 69.9% of the free area). At 0.72 the
+# global routes ended with 15 gcell edges over capacity at the macro edges, at 0.70 with 3 (run r37).
+global_placement -timing_driven -routability_driven -density 0.70
 
 # REPAIR
 estimate_parasitics -placement

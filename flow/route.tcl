@@ -29,14 +29,38 @@ report_clock_slack $::env(RESULTS_DIR)/global_route_slack.txt
 repair_design -case_ports
 repair_timing -setup -setup_margin 5
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 4 -max_buffer_percent 30
+repair_timing -hold -hold_margin 1 -max_buffer_percent 30
 pad_hold_ends -global_routing
 set_dont_use $hold_cells
 detailed_placement
 check_placement
+file delete -force $::env(RESULTS_DIR)/route_congestion.rpt
 global_route -congestion_report_file $::env(RESULTS_DIR)/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_slack $::env(RESULTS_DIR)/global_route_repaired_slack.txt
+
+# Detailed routing starts only from global routes that fit within the capacity left by the layer
+# adjustments above. The router writes the report only when a gcell edge is over that capacity, with
+# one entry for each, and stops its rounds once every such edge still has free tracks. A count
+# above zero stops the stage unless signoff/pending lists global_route_overflow.
+set overflow 0
+if {[file exists $::env(RESULTS_DIR)/route_congestion.rpt]} {
+    set report [open $::env(RESULTS_DIR)/route_congestion.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+set report [open $::env(RESULTS_DIR)/route_overflow.txt w]
+puts $report "gcell_edges_over_adjusted_capacity $overflow"
+close $report
+if {$overflow > 0} {
+    set pending [open signoff/pending]
+    set listed [regexp -line {^global_route_overflow\s} [read $pending]]
+    close $pending
+    if {!$listed} {
+        error "global route: $overflow gcell edges over capacity, see route_congestion.rpt"
+    }
+    puts "LISTED global route: $overflow gcell edges over capacity (open item global_route_overflow)"
+}
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
