@@ -271,7 +271,8 @@ repair_design -case_ports -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+# Hold margins of repair are 3 ps less than before the flow's hold uncertainty took the same 3 ps
+repair_timing -hold -hold_margin 2 -max_buffer_percent 30
 pad_hold_ends -placement
 set_dont_use $hold_cells
 detailed_placement

@@ -63,8 +63,9 @@ repair_design -case_ports -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
-# Hold is repaired to 6 ps, which sign-off reads within 0.1 ps in the functional mode
-repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+# Hold is repaired to 3 ps, which with the 3 ps of the flow's hold uncertainty keeps the 6 ps that
+# sign-off read within 0.1 ps in the functional mode before the uncertainty (run r31)
+repair_timing -hold -hold_margin 3 -max_buffer_percent 30
 pad_hold_ends
 report_clock_slack $::env(RESULTS_DIR)/eco_repaired_slack.txt
 
@@ -77,8 +78,8 @@ report_clock_slack $::env(RESULTS_DIR)/eco_shift_before_slack.txt
 
 # In the shift mode sign-off reads hold at the return path's capture registers, behind clock gates
 # that the test enable holds open, 1.1 ps worse than this session does (run r27), so the margin
-# here is 1.5 ps wider to keep 6 ps there
-repair_timing -hold -hold_margin 7.5 -max_buffer_percent 30
+# here is 1.5 ps wider to keep 6 ps there, the flow's 3 ps of hold uncertainty included
+repair_timing -hold -hold_margin 4.5 -max_buffer_percent 30
 pad_hold_ends
 set_dont_use $hold_cells
 
@@ -115,8 +116,31 @@ legalize_changed $block $masters
 global_route -end_incremental
 
 # REROUTE AND FILL
-detailed_route -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(RESULTS_DIR)/eco_repair_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_antennas -report_file $::env(RESULTS_DIR)/eco_antennas.rpt
+filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+global_connect
+check_placement
+
+# LIMITS ON THE ROUTES
+# The nets that hold repair adds count without wire until they are routed, so a weak hold cell can
+# end up driving a long route over the slew limit (a scan input at 570 ps in run r38). The limits
+# are repaired once more on the extracted routes, and only what this adds or resizes is legalized
+# and routed.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/eco_routed_limits.txt
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+legalize_changed $block $masters
+global_route -end_incremental
+detailed_route -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_placement

@@ -119,16 +119,20 @@ $(SEQ_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 # within a femtosecond of each other, so it cannot find the same one. Once the layout is extracted,
 # OpenROAD's timer therefore picks them in one session for each mode and corner, as sign-off does,
 # and the ECO and final stages read the picks. Arguments: DEF, SS and FF SPEF, list to write.
+# The four sessions run side by side, two threads each.
 define port_references
 	@mkdir -p $(dir $(4))
-	rm -f $(4).new
+	rm -f $(4).new $(abspath $(4)).*.*
 	for mode in func shift; do for pair in SS:$(abspath $(2)) FF:$(abspath $(3)); do \
 	    corner=$${pair%%:*}; piece=$(abspath $(4)).$$mode.$$corner; \
-	    DEF=$(abspath $(1)) SPEF=$${pair#*:} CORNER=$$corner SDC=$(abspath sdc/$(DESIGN)_$$mode.sdc) OUT=$$piece \
+	    ( DEF=$(abspath $(1)) SPEF=$${pair#*:} CORNER=$$corner SDC=$(abspath sdc/$(DESIGN)_$$mode.sdc) OUT=$$piece \
 	        SEQ_LIB_DIR=$(abspath $(SEQ_LIB_DIR)) \
-	        taskset -c $(CPUS) openroad -threads $(THREADS) -no_splash -exit scripts/port_references.tcl > $$piece.log 2>&1 \
-	        || (tail -20 $$piece.log; exit 1) || exit 1; \
-	    sed "s/^/$$mode /" $$piece >> $(4).new; rm $$piece; done; done
+	        taskset -c $(CPUS) openroad -threads 2 -no_splash -exit scripts/port_references.tcl > $$piece.log 2>&1; \
+	      echo $$? > $$piece.status ) & \
+	done; done; wait; \
+	for mode in func shift; do for corner in SS FF; do piece=$(abspath $(4)).$$mode.$$corner; \
+	    test "$$(cat $$piece.status 2>/dev/null)" = 0 && test -s $$piece || { tail -20 $$piece.log; exit 1; }; \
+	    sed "s/^/$$mode /" $$piece >> $(4).new; rm $$piece $$piece.status; done; done
 	mv $(4).new $(4)
 endef
 
