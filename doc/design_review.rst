@@ -210,5 +210,45 @@ Later changes
    * - C12
      - No failing case found. The bank admission now holds the bank and row equality of each pair of merge entries in two registers (132 per buffer at 12 entries, 4,032 at 64), written from the H2 or scrub comparisons when either entry of the pair loads its tag. A held bit can differ from the comparison of the current tags only before either entry of the pair has loaded since power-up, and a pair is read only while both of its entries are in use. A tag changes only on its entry's allocation or claim, and at most one entry loads in a cycle, because the free pick is one-hot and a claim is refused while H2 allocates. An entry leaves FREE only by a load, so the later of the two loads since the last reset has written the pair. Host reset in mid-traffic, cancel, free and reuse keep this, and an unknown or random power-up value is written before its first use. We checked 12 and 64 entries.
      - none
-     - None needed. The comment is not quite right in two places. The scrub address also meets every entry's comparators, and the sentence on scan enable holds for the RTL only. In the scanned netlist, shift loads chain data into the tags and the pair registers alike. The scan_en term is never seen there, since scan_en is held at 0 in function and the scan input is selected in shift. After shift the block therefore needs ``rst_host_n`` before function, as it did before this change for the entry states and the occupancy count. The term is harmless (held at 0 by the functional constraints and by equivalence) and adds 264 loads to scan_en at 12 entries, so it can stay. The comment is left as it stands in release 1.2 and is listed for rewording.
+     - None needed. The comment is not quite right in two places. The scrub address also meets every entry's comparators, and the sentence on scan enable holds for the RTL only. In the scanned netlist, shift loads chain data into the tags and the pair registers alike. The scan_en term is never seen there, since scan_en is held at 0 in function and the scan input is selected in shift. After shift the block therefore needs ``rst_host_n`` before function, as it did before this change for the entry states and the occupancy count. The term is harmless (held at 0 by the functional constraints and by equivalence) and adds 264 loads to scan_en at 12 entries, so it can stay. The comment was left as it stood in release 1.2 and was reworded in release 1.3, with the change of C14.
      - Review miter of the old and new block, run from a build folder and not committed, which compares every output each cycle and checks every pair in use against its tags. It ran for 200,000 cycles at seeds 1 to 3 at 12 and 64 entries, with host resets, scrub claims and bank rows 0 to 3, and for 100,000 cycles with scan_en pulses, and three mutants of the pair logic fail it. From a random two-state start (50,000 cycles, seeds 3 and 4) only stage data differed at 64 entries, as it also did with the new block against a copy of itself, since the two copies start with different macro contents. A bounded check of the pair rule, with the clock gates taken as enables and the macros' read data left free, passed 24 cycles from reset at 12 entries, and the four-state reset check passed without host traffic. Not run: the bench, synthesis, equivalence and scan flush of a new netlist. An unbounded proof was tried and did not finish.
+   * - C13
+     - The sc0 capture register of the return path held line and location for R0 and R1, while the gearbox's return register already holds them for at least four clk_dfi cycles and R1 loads three cycles after the launch. Taking the location from the gearbox as well would drive the mark macro's address from the clk_dfi register ``ret_tag_xq`` through the R0 select, a crossing with no ``_xq`` register, beyond one level of logic and timed at one clk_dfi period against a macro with a typical view only.
+     - medium
+     - The 640-bit line of sc0 is read straight from the gearbox, and R1's line register, which now captures from clk_dfi, is named ``r1_line_xq``. The 38-bit location of sc0 is still captured. An assertion fires if the gearbox launches again before R1 loads.
+     - run r34 (reading), run r37 (bench, crossing checks, mutants, four-state check, equivalence, layout)
+   * - C14
+     - Each merge buffer held its own 512-bit R4 data register, but the decoder writes back at most one line a cycle, to one subchannel.
+     - none
+     - One R4 data register in the return path, loaded on every decoder output, serves both buffers. R4 control (write, merge, uncorrectable, entry), the R3 mask read and poison stay in each buffer. A load that is not kept, or the other subchannel's load while a write is pending, is never written, because the macros take the register only in an R4 write and sample it on that edge.
+     - run r34 (reading), run r37 (bench, admission proof against release 1.2, equivalence, layout)
+   * - C15
+     - Removing either read register of the gearbox. Without the assembled line, a launch that waited one cycle would capture the next burst's first beat, since two RMW reads four clk_dfi apart return with no gap. Without the beat words, the line would change on clk_host edges.
+     - high
+     - Both kept.
+     - run r34 (reading)
+   * - C16
+     - Removing the write path's encoder output register or its last-beat word. With WRs in cycles 0, 4 and 8 and t_wrlat 14, line k + 2 is stored over beats 1 to 3 of line k without the encoder register, or over beat 3 without the last-beat word, and the gearbox's overwrite assertion fires. The case first given named beats 2 and 3.
+     - high
+     - Both kept.
+     - run r34 (reading)
+   * - C17
+     - Removing H2 data in the host port. In back-to-back fill three writes are in flight, and the entry of a write is known only at the end of H2, so H3 would write the next write's data.
+     - high
+     - Kept.
+     - run r34 (reading)
+   * - C18
+     - Narrowing the DRAM timers or the read and write pipes. The pipe taps reach bit 31 at t_rddata_en 33 and t_wrlat 34, and the 6-bit spacing fields load up to 63.
+     - high
+     - Widths kept.
+     - run r34 (reading), run r35 (range-limit bench)
+   * - C19
+     - The sign-off bench runs only at the reset values of the timing registers, so a pipe or width cut below the interface's ranges would pass every bench run, the mutants and equivalence. The range-limit bench then found that the write path works only at t_wrlat 13 and 14 with the reset spacings: at t_wrlat 3 every WR burst goes out poisoned, and at t_wrlat 34 a third line overruns the two staged lines.
+     - high
+     - The gap is listed in the specification, section Verification, and covered by ``make bench-range`` (in the test command and the sign-off target). The write path at t_wrlat below 13 or above 14 is not fixed in this release and is listed open, since it needs a schedule change: lines staged before their WR for the low end, and more staged lines or WRs held back for the high end.
+     - run r35 (range-limit bench)
+   * - C20
+     - Review of C13 and C14 against the specification by a reader who had no part in them, on a version that also took sc0's location from the gearbox. That version broke the crossing rules at the mark lookup, as C13 describes. No case was found in which the block behaves differently at its ports from release 1.2. Three comment lines, one sentence of the Returns table and the miter's R4 check were inexact, and the hold assertion was not safe for unknown values.
+     - medium
+     - The location of sc0 is captured again. The comments and the Returns table were corrected, the miter's R4 check, which could not fail, was dropped in favour of its macro write checks, and the assertion compares with ``===``.
+     - Reading, the crossing-check bench (12 runs) and a shadow checker of the old capture and R4 registers bound into four bench runs, with no mismatch, run from a build folder and not committed; run r37

@@ -393,3 +393,36 @@ adjusted capacity; area is standard-cell area in um2.
      - not read
      - 16,705 placed (r31)
      - `register inventory <r34_register_inventory.rst>`_
+   * - r35
+     - 4a2e5cf
+     - own bench at the range limits of the timing registers, RTL of release 1.2: t_wrlat 3 and 34 fail (listed), the other limits pass
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `range limits <r35_range_limits.rst>`_
+   * - r36
+     - feceac6
+     - port reference registers as sign-off picks them and 3 ps of hold uncertainty, timed again on the layout of r31
+     - not read
+     - not read
+     - +3.7 (flow, FF)
+     - not read
+     - not read
+     - not read
+     - not read
+     - `port references <r36_port_reference.rst>`_
+   * - r37
+     - 48917b9
+     - line registers taken out, placement of each change, global-route trials
+     - +18.6 (placement)
+     - 0
+     - not read
+     - 3 to 26 (trials)
+     - not run
+     - 87,197 synthesized
+     - 67.4% placed
+     - `line registers <r37_line_registers.rst>`_
