@@ -550,7 +550,10 @@ core               474 rows (127.98 um) by 4,820 sites (260.28 um)              
 
 The core is snapped to an even number of rows (0.27 um) and to the site width
 (0.054 um). Placement of run r09 reported 66% utilization, and the routed
-layout 70%, after the clock trees and the hold buffers of routing.
+layout 70%, after the clock trees and the hold buffers of routing. The RTL
+then grew with the changes after the freeze, and runs r24 to r31 placed at 69
+to 71%. Run r38, with the line registers of run r37 taken out, places at 67.8%
+and routes at 71.3%.
 
 Macros
 ------

@@ -33,6 +33,12 @@ or fanout limit in either mode. The wire is 2.2% longer than in r31: the lower
 placement density spreads the cells, and the shared R4 register reaches the
 macros of both subchannels.
 
+Hold repair aims 3 ps lower after the tree, on the global routes and in the
+ECO than in r31, since the flow's hold uncertainty now carries those 3 ps. The
+hold cells came out about as many as in r31 (12,225 against 12,622 over the
+three stages). The four sessions that pick the port reference registers of
+each extracted stage run side by side and take about three minutes.
+
 The first pass of this layout left a scan input, ``open_row[82]`` of sc0's
 bank state, at 573 ps of slew against 320 in the shift mode. A weak hold cell
 that the ECO's shift-mode repair added drove it over a long route, which the
