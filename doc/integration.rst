@@ -9,7 +9,7 @@ the chip grid's M8 and M9 straps drawn over it. These notes give what the chip
 needs to place, clock, reset, time, power and test it. Port protocols are in
 *Salatiga-RSE: the interface*.
 
-The current layout is that of run r31. It holds the RTL with the four changes
+The current layout is that of run r38. It holds the RTL with the five changes
 made after the freeze. Refresh yields the rank to queued engine requests, and
 the drain picks the oldest entry, forms rank batches and holds a line's bank
 against lines to other rows of it (run r20). The marks table forwards an
@@ -19,12 +19,15 @@ The port admits a write only while no bank holds lines of more rows than
 last achieved, and a scrub claim waits for a held row (run r24). The
 admission rule keeps the bank and row equality of each pair of stored entries
 in registers, written when an entry loads its tag, with the same behaviour at
-every port (run r31). Run r31 laid the block out from synthesis inside the same
-outline, with the SRAM clock buffers beside their leaves, the flow timed on the
-sign-off extraction and the scan chains stitched again by clock leaf after the
-tree (run r30). Figures marked r31 are read from that layout (*Runs*, record
-r31), and figures marked r32 come from the whole sign-off run on it. The views
-in ``views/`` are built from the same layout.
+every port (run r31). The return path reads the line of an sc0 return
+straight from the gearbox, and one R4 data register serves both merge buffers,
+with the same behaviour at every port (run r37). Run r38 laid the block out
+from synthesis inside the same outline, with the SRAM clock buffers beside
+their leaves, the flow timed on the sign-off extraction, the scan chains
+stitched by clock leaf after the tree and the port reference registers picked
+as sign-off picks them. Figures marked r38 are read from that layout (*Runs*,
+record r38), and figures marked r39 come from the whole sign-off run on it. The
+views in ``views/`` are built from the same layout.
 
 Pins
 ====
@@ -58,29 +61,29 @@ must stay one group at the chip level, with no clock groups or false paths
 among them.
 
 Insertion is the largest arrival at register clock pins from the ``clk_dfi``
-pin, in the functional mode (r31, project clock report).
+pin, in the functional mode (r38, project clock report).
 
 ==========  ========  =========================  ==========================  =========
 clock       period    insertion at SS            insertion at FF             limit
 ==========  ========  =========================  ==========================  =========
-clk_dfi     909 ps    329.6 ps                   199.5 ps                    380 ps
-clk_host    1818 ps   331.8 ps, SRAMs 342.3 ps   214.2 ps, SRAMs 219.2 ps    450 ps
-clk_reg     3636 ps   310.4 ps                   183.4 ps                    450 ps
+clk_dfi     909 ps    339.0 ps                   207.2 ps                    380 ps
+clk_host    1818 ps   331.6 ps, SRAMs 340.3 ps   214.2 ps, SRAMs 222.0 ps    450 ps
+clk_reg     3636 ps   318.0 ps                   192.9 ps                    450 ps
 scan_clk    10 ns     shift mode only
 ==========  ========  =========================  ==========================  =========
 
-Skew inside a domain, SRAM clock pins included, is at most 36.1 ps at SS
-(clk_host) and 28.2 ps at FF, and between crossing flops at most 24.5 ps at SS
-and 30.8 ps at FF (r31). The SRAM figures rest on the SRAMs' typical-only
+Skew inside a domain, SRAM clock pins included, is at most 37.7 ps at SS
+(clk_host) and 33.6 ps at FF, and between crossing flops at most 18.5 ps at SS
+and 19.6 ps at FF (r38). The SRAM figures rest on the SRAMs' typical-only
 views. The Liberty views include these
 insertions in their arcs, and the chip's tree must allow for them.
 
 A timed simulation of the divided edges on the extracted layout, with each
-reset pin asserted in turn, passes at SS and FF. It watches all 40 SRAM clock
-pins beside the earliest and latest flops of each tree. It finds every watched
-clk_host edge within -4.3 to +31.1 ps of its root edge at SS and +2.5 to +29.6
-ps at FF, and at most 20.8 ps (SS) and 29.7 ps (FF) of skew at a crossing pair
-(r31).
+reset pin asserted in turn, passes at SS and FF. It watches 89 clock pins, all
+40 SRAM clock pins among them, beside the earliest and latest flops of each
+tree. It finds every watched clk_host edge within -16.2 to +20.1 ps of its root
+edge at SS and -6.1 to +26.5 ps at FF, and at most 5.8 ps (SS) and 15.4 ps (FF)
+of skew at a crossing pair (r38).
 
 The phase outputs tell logic outside which clk_dfi edges are divided edges.
 Both are registered clk_dfi outputs with a budget of 450 ps.
@@ -98,13 +101,13 @@ chip launches host port inputs on the clk_dfi edges that end a ``phase_host``
 cycle and register port inputs on those that end a ``phase_reg`` cycle, and
 captures the outputs on the same edges. In the Liberty views the two outputs
 follow ``clk_dfi`` by these delays, at the smallest slew and load of their
-tables (r31):
+tables (r38):
 
 ==============  ====================  ====================
 output          SS                    FF
 ==============  ====================  ====================
-``phase_host``  498.76 to 506.12 ps   283.45 to 283.55 ps
-``phase_reg``   451.30 to 460.95 ps   263.10 to 264.90 ps
+``phase_host``  539.28 to 542.20 ps   311.60 to 312.31 ps
+``phase_reg``   443.44 to 447.79 ps   250.96 to 251.93 ps
 ==============  ====================  ====================
 
 Crossings inside the block
@@ -129,9 +132,9 @@ clk_host, clk_reg   launch only in phase_reg_host   2, start    1, start
                     cycles
 ==================  ==============================  ==========  ==========
 
-The worst slack in the report is +283.8 ps setup and +48.1 ps hold (both
-clk_dfi to clk_reg) at SS, and +555.9 ps setup (clk_dfi to clk_reg) and
-+11.7 ps hold (clk_dfi to clk_host) at FF (r31). No synchronizer
+The worst slack in the report is +326.9 ps setup (clk_dfi to clk_reg) and
++52.0 ps hold (clk_host to clk_dfi) at SS, and +580.4 ps setup and +19.6 ps
+hold (both clk_dfi to clk_reg) at FF (r38). No synchronizer
 sits among the three clocks, so the chip's crossing check should treat them as
 one synchronous group and look only at the three reset pins.
 
@@ -201,7 +204,7 @@ other ports, shift mode        all     scan_clk  0 to 4.0 ns        0 to 4.0 ns
 =============================  ======  ========  =================  =================
 
 ``test_mode`` is held by case analysis in both modes and carries no budget.
-The sign-off of r31 (run r32) timed every port against these budgets at SS, TT and FF,
+The sign-off of r38 (run r39) timed every port against these budgets at SS, TT and FF,
 and its slack and constrained groups pass.
 
 Power
@@ -216,14 +219,14 @@ rails on M1 and M2 and straps on M5 to M7.
 ==============================  ==================================  ======
 figure                          value                               run
 ==============================  ==================================  ======
-power, sustained workload, TT   115.9 mW                            r32
-supply current at 0.7 V         about 166 mA per rail               r32
-static IR drop, VDD             1.74% (12.2 mV), limit 3%           r32
-static IR drop, VSS             1.76% (12.3 mV), limit 3%           r32
+power, sustained workload, TT   116.0 mW                            r39
+supply current at 0.7 V         about 166 mA per rail               r39
+static IR drop, VDD             1.74% (12.2 mV), limit 3%           r39
+static IR drop, VSS             1.76% (12.3 mV), limit 3%           r39
 ==============================  ==================================  ======
 
-The figures come from the sign-off command's power and IR groups on the r31
-layout (run r32). Their activity is the sustained workload at seed 1 on the
+The figures come from the sign-off command's power and IR groups on the r38
+layout (run r39). Their activity is the sustained workload at seed 1 on the
 routed netlist. The worst drop of both rails lies at the data7 SRAM of sc0,
 at (254.1, 50.9) um.
 
@@ -276,18 +279,18 @@ Scan
 ====
 
 Full scan has 16 chains, each inside one clock domain. Chain *i* runs from
-``scan_in[i]`` to ``scan_out[i]`` (r31):
+``scan_in[i]`` to ``scan_out[i]`` (r38):
 
 ==========  =========  ===============
 chains      domain     flops per chain
 ==========  =========  ===============
-0 to 5      clk_host   1,546 or 1,547
-6 to 14     clk_dfi    1,803 or 1,804
+0 to 4      clk_host   1,625 or 1,626
+5 to 14     clk_dfi    1,623 or 1,624
 15          clk_reg    140
 ==========  =========  ===============
 
 The scan flops have only an inverting output, so a chain inverts from flop to
-flop. A shift takes 1,804 scan_clk cycles. Within each chain the flops follow
+flop. A shift takes 1,626 scan_clk cycles. Within each chain the flops follow
 one another leaf by leaf of the clock tree. Each ``scan_out`` is gated by
 ``test_mode`` and is low in the functional mode.
 
@@ -298,12 +301,12 @@ clock glitch. In shift every flop runs on ``scan_clk`` at up to 100 MHz, the
 synchronized resets are held inactive and the SRAM enables are held low. To
 leave, ``scan_en`` goes to 0 first and ``test_mode`` last. The constraints have
 no capture mode, so capture pulses are not timed by the views. The worst shift
-hold is +7.6 ps at FF in the flow (r31), and +23.5 ps at SS and +6.6 ps at FF
-(input ``host_req_data[121]``) in the sign-off of r31 (run r32). The flow's 20
-worst hold ends of each mode at FF are compared with the sign-off command's in
-*Runs*, record r32. They agree within 2 ps but at the functional mode's inputs,
-where the flow reads the clk_reg and clk_host ports 6 to 7 ps worse than
-sign-off and the clk_dfi ports up to 2.6 ps better.
+hold is +4.4 ps at FF in the flow (r38), which adds 3 ps of hold uncertainty
+of its own, and +23.5 ps at SS and +6.1 ps at FF (input ``dfi1_rddata[146]``)
+in the sign-off of r38 (run r39). The flow's 20 worst hold ends of each mode
+at FF are compared with the sign-off command's in *Runs*, record r39. No end
+reads better in the flow: the functional ends read 3.0 ps worse, the margin,
+and the shift mode's input ends 1.6 to 2.3 ps worse.
 
 Open items
 ==========
@@ -327,9 +330,17 @@ Open items
   *Salatiga-RSE: specification*, section *Mutants*.
 * Power and IR drop, and every timing figure at an SRAM pin, are estimates
   until the SRAMs get views at SS and FF.
+* The write path works only at ``t_wrlat`` 13 and 14 with the reset
+  spacings, where the interface allows 3 to 34 (run r35). Below 13 every WR
+  burst goes out poisoned and ``DFI_STATUS`` reports it; above 14 with WRs four
+  clk_dfi cycles apart a staged line is overwritten (34 passed with every
+  spacing at 63, which keeps WRs far apart). Until a schedule change lifts
+  this, firmware must keep ``t_wrlat`` at 13 or 14 with the reset spacings.
+  ``t_rddata_en`` 2 to 33 and spacings up to 63 pass.
 * The DRC deck of the sign-off command checked 367 of the die's 378 windows in
   30 runs with no violation, and left the markers in the rules that stock
-  blocks also break unjudged (runs r32 and r33). The 11 windows left lie over
+  blocks also break unjudged (runs r39 and r40). The 11 windows left lie over
   the two log SRAMs.
-* Utilization of the fixed outline is 69.1% at placement and 72.3% after
-  routing, against the 66% it was sized for (run r31).
+* Utilization of the fixed outline is 67.8% at placement and 71.3% after
+  routing, inside the floorplan check's 66 ± 2% but above the 66% it was
+  sized for (run r38).

@@ -9,47 +9,49 @@ with eight RS(10,8) lanes, and gives every DFI command slot to the host
 scheduler's offer, refresh, scrub or the engine. It is one flat ASAP7 block,
 `salatiga_rse`, with a 1.1 GHz root clock and 22 SRAM macros.
 
-![routed layout](runs/r31_routed.png)
+![routed layout](runs/r38_routed.png)
 
-The routed block of run r31, 264.6 x 132.3 um. The placement with the macros,
+The routed block of run r38, 264.6 x 132.3 um. The placement with the macros,
 their pin edges and the device columns, the clock tree of each domain and the
 global-route congestion map of the same layout are in
-[runs/r31_place.png](runs/r31_place.png),
-[r31_clock_clk_dfi.png](runs/r31_clock_clk_dfi.png),
-[r31_clock_clk_host.png](runs/r31_clock_clk_host.png),
-[r31_clock_clk_reg.png](runs/r31_clock_clk_reg.png) and
-[r31_congestion.png](runs/r31_congestion.png), beside those of r24 and r27.
+[runs/r38_place.png](runs/r38_place.png),
+[r38_clock_clk_dfi.png](runs/r38_clock_clk_dfi.png),
+[r38_clock_clk_host.png](runs/r38_clock_clk_host.png),
+[r38_clock_clk_reg.png](runs/r38_clock_clk_reg.png) and
+[r38_congestion.png](runs/r38_congestion.png), beside those of r31 and earlier
+layouts.
 
 ## Status
 
-The RTL was frozen at commit ea0483c and changed four times after the
+The RTL was frozen at commit ea0483c and changed five times after the
 freeze, each time for a reason from a run record: refresh that yields the rank
 to queued requests and a drain with age order, rank batches of 16 and a bank
 hold (run r20), the auto-mark forward of the marks table (run r21), the
 bank admission rule, the rate limit and the scrub claim's wait for a held row
-(run r24), which bound residency, and the admission rule's pairwise bank and
-row equality held in registers, proven equal to the rule before it (run r31).
-Run r31 laid the block out from synthesis inside the fixed outline, with the
-SRAM clock buffers beside their leaves, the flow timed on the sign-off
-extraction, synthesis at high effort and the scan chains stitched again by
-clock leaf after the tree. Release 1.2 is commit 2f0b492, and its whole
-recorded sign-off run r32 was made from a clean checkout of that commit with
-an empty `build/`. Its notes are in
-[runs/release_1.2.rst](runs/release_1.2.rst). An earlier candidate for
-release 1.2, commit b3e4233 (layout r27, sign-off run r28), is superseded.
-Releases are named by their commits, and the repository carries no tags.
-Release 1.1 is commit 0c97b6e ([runs/release_1.1.rst](runs/release_1.1.rst)).
-The layout of a release (r24 for 1.1, r27 for the superseded candidate) is
-rebuilt by checking its commit out into an empty `build/` and running
-`make gds`.
+(run r24), which bound residency, the admission rule's pairwise bank and
+row equality held in registers, proven equal to the rule before it (run r31),
+and two line registers that the schedule does not need taken out (run r37,
+from the register inventory of run r34): the line of sc0's return capture and
+one of the two R4 write-back data registers. Run r38 laid the block out from
+synthesis inside the fixed outline, with placement at density 0.70, the port
+reference registers picked as sign-off picks them, 3 ps of hold uncertainty in
+the flow only, and no `AO211x2` from synthesis or repair. Release 1.3 is
+commit 95b0f41, and its whole recorded sign-off run r39 was made from a clean
+checkout of that commit with an empty `build/`. Its notes are in
+[runs/release_1.3.rst](runs/release_1.3.rst). Releases are named by their
+commits, and the repository carries no tags. Release 1.2 is commit 2f0b492
+([runs/release_1.2.rst](runs/release_1.2.rst), layout r31) and release 1.1
+commit 0c97b6e ([runs/release_1.1.rst](runs/release_1.1.rst), layout r24).
+The layout of a release is rebuilt by checking its commit out into an empty
+`build/` and running `make gds`.
 
 The block is not signed off. The sign-off command ends SIGNOFF OPEN with 28
 groups passing and one open, the goals group, on the partial-write interval
-alone, which `signoff/pending` lists with its figure and cause.
+alone, which `signoff/pending` lists with its figure and cause (run r39).
 
-Closed on the r31 layout: timing in both modes at SS, TT and FF with every
+Closed on the r38 layout: timing in both modes at SS, TT and FF with every
 slack positive, slew and capacitance, the three clock trees within their
-insertion limits and within 37 ps of skew with the SRAM clock pins, routing
+insertion limits and within 38 ps of skew with the SRAM clock pins, routing
 with no router marker, DRC and LVS as the sign-off command runs them, IR drop,
 equivalence of the routed netlist with the synthesized one and with the RTL,
 scan (16 chains), the crossing rules, the hand-off views rebuilt from the
@@ -57,18 +59,16 @@ committed files, the timed simulation of the divided clock edges across every
 reset at SS and FF with all 40 SRAM clock pins watched, every bench run with
 the check that every host write reaches DRAM within 256 clk_host cycles, the
 gate-level runs from all four power-up states, coverage, the mutant bars and
-the admission proof.
-The flow's hold figures agree with the sign-off command's within 2 ps at the
-20 worst ends of the shift mode and at every register end of the functional
-mode ([runs/r32_hold_compare.txt](runs/r32_hold_compare.txt)), but not at its
-input ends (listed below).
-DRC: the release run and 29 further seeds checked 367 of the 378 windows of
-this layout, with no violation
-([runs/r33_drc_windows.rst](runs/r33_drc_windows.rst)). The 11 others lie
-over the two log SRAMs, which 96 draws never reached, and rules that stock
-blocks also break are not judged. Among those markers are three of
-GATE.ACTIVE.S.4 inside the three `AO211x2` cells that setup repair put in,
-from the cell's own layout.
+the admission proof. The placed utilization, 67.8%, is inside the floorplan
+check's 66 ± 2%. The flow reads no hold end better than sign-off: its 20
+worst ends of each mode at FF read 1.6 to 3.0 ps lower than sign-off's,
+within the 3 ps of hold uncertainty that the flow adds
+([runs/r39_hold_compare.txt](runs/r39_hold_compare.txt)). DRC: the release run
+and the 29 seeds of r33 checked 367 of the 378 windows of this layout with no
+violation ([runs/r40_drc_windows.rst](runs/r40_drc_windows.rst)). The 11
+others lie over the two log SRAMs, which no draw reached, and rules that stock
+blocks also break are not judged. The stock-rule markers inside `AO211x2` are
+gone with the cell.
 
 Open, each with its figure and cause in `signoff/pending` unless noted:
 
@@ -78,64 +78,62 @@ Open, each with its figure and cause in `signoff/pending` unless noted:
   lines for random addresses, whose round trip sets the rate. With the rule
   off (`MERGE_CTRL` bank rows 0) the schedule gives 7.77 and 4.90, with no
   residency bound. Four schedule changes were tried before.
+* The write path works only at t_wrlat 13 and 14 with the reset spacings,
+  where the interface allows 3 to 34 (`make bench-range`, run r35). At t_wrlat
+  3 every WR burst goes out poisoned, because the line is staged up to 12
+  clk_dfi cycles after its WR, and at t_wrlat 34 a third line overruns the two
+  staged lines. Both ends need a schedule change. The sign-off bench runs at
+  the reset values only and could not see this.
 * At 64 merge entries the full-write run of `make bench64` fails the
   residency check (337 clk_host cycles): its lines share one row per bank, so
   the bank rule does not act and the rate limit lets about 50 lines in. The
   sustained workload at 64 entries keeps every write under 256. The bound and
   the traffic it covers are derived in the specification, section Residency
   and occupancy.
-* Utilization of the fixed outline is 69.1% at placement and 72.3% after
-  routing (run r31), above the 66% it was sized for and 1.1 points above the
-  floorplan check's upper edge of 68%. Registers with their scan swap hold
-  56% of the placed area ([runs/r31_admission_area.rst](runs/r31_admission_area.rst),
-  with the breakdown by unit and flow step in
-  [runs/r26_area_breakdown.rst](runs/r26_area_breakdown.rst)). Stitching the
-  chains by clock leaf (run r30) and holding the admission rule's pair
-  equality in registers (run r31) took the placed area from 17,107 to
-  16,705 um2 and the routed area from 18,389 to 17,561 um2 (sign-off). The
-  layout routes clean and meets timing, so the outline was not grown.
-* Five mutants of the sign-off command's draw survive (86.7% and 90.0%
+* The last global route before detailed routing leaves 11 gcell edges one
+  track over the capacity that the flow's layer adjustments leave, every one
+  with free tracks; detailed routing ends with no violation. Trials of
+  density, adjustments, rounds and macro spacing moved the count between 3 and
+  26 without reaching 0 (run r37).
+* The placed utilization is 67.8%, inside the band but not at the 66% that
+  the outline was sized for. The register inventory found 729 further flops
+  that the schedule does not need (mirrored pair halves of the command queue
+  and registers that hold constants), about 266 um2, which would still leave
+  66% about 354 um2 away; they were not taken in this release (run r34).
+* Five mutants of the sign-off command's draw survive (86.7% and 95.0%
   caught, bars 85% and 70%), each with its reason in the specification,
   section Mutants.
-* In the functional mode at FF the flow reads hold at the clk_reg and
-  clk_host inputs 6.0 and 7.0 ps worse than sign-off, and at the clk_dfi
-  inputs up to 2.6 ps better (worst 14.2 ps in sign-off). The flow's timer
-  removes no clock reconvergence pessimism on paths from a port with a
-  reference register, and picks another reference register than sign-off for
-  clk_dfi and clk_host. Every end meets hold in both; the causes are in the
-  release notes, section Hold read by the flow and by sign-off.
-* Two lines of the comment above the admission rule's pair registers are
-  inexact (design review, later change C12), and are left as released.
 
 ## Targets and results
 
 Figures name the run that gave them, and the run table in `runs/runs.rst`
-names each run's commit. Run r31 is the layout of release 1.2 (commit
-1285afe for its flow, 2f0b492 with its views), and r32 the whole recorded
+names each run's commit. Run r38 is the layout of release 1.3 (commit
+7c4b99f for its flow, 95b0f41 with its views), and r39 the whole recorded
 sign-off run on it. Paths through the SRAMs, power and IR drop rest on the
 SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| root clock | 1.1 GHz (909 ps) | setup slack +59.8 ps at SS, functional mode (command queue `grant_previous` to `pick`) | r32 |
-| hold, SS and FF | both modes | worst +6.6 ps (shift mode, FF, input `host_req_data[121]`); +9.5 ps in the functional mode (FF) | r32 |
-| crossing slack | positive per pair and corner | worst setup +283.8 ps (SS, clk_dfi to clk_reg), hold +11.7 ps (FF, clk_dfi to clk_host) | r31 |
-| skew | 60 ps per domain | at most 36.1 ps at SS and 28.2 ps at FF, SRAM pins included; 30.8 ps at crossing flops; divided edges within -4.3 to +31.1 ps of the root in timed simulation | r31 |
-| insertion | 380 ps, 450 ps through the dividers | 329.6 ps clk_dfi, 331.8 ps clk_host (342.3 ps at SRAM pins), 310.4 ps clk_reg at SS | r31 |
-| clock-pin slew | 60 ps at TT | 49.4 ps | r32 |
-| cells | about 82,000 | 88,694 synthesized at 12 merge entries (and 22 macros), 110,803 routed | r31 |
-| die area | at most 35,010 um2 | 35,007 um2, 264.6 x 132.3 um | r32 |
-| utilization | 66% in a 2:1 rectangle | 69.1% placed, 72.3% routed (listed) | r31 |
-| SLVT share | at most 32% | 3.0% of routed cells | r31 |
+| root clock | 1.1 GHz (909 ps) | setup slack +46.3 ps at SS, functional mode (input `slot0_offer_valid` to `offer_valid_q`) | r39 |
+| hold, SS and FF | both modes | worst +6.1 ps (shift mode, FF, input `dfi1_rddata[146]`); +8.9 ps in the functional mode (FF) | r39 |
+| crossing slack | positive per pair and corner | worst setup +326.9 ps (SS, clk_dfi to clk_reg), hold +19.6 ps (FF, clk_dfi to clk_reg) | r38 |
+| skew | 60 ps per domain | at most 37.7 ps at SS and 33.6 ps at FF, SRAM pins included; 19.6 ps at crossing flops; divided edges within -16.2 to +26.5 ps of the root in timed simulation | r38 |
+| insertion | 380 ps, 450 ps through the dividers | 339.0 ps clk_dfi, 331.6 ps clk_host (340.3 ps at SRAM pins), 318.0 ps clk_reg at SS | r38 |
+| clock-pin slew | 60 ps at TT | 47.7 ps | r39 |
+| cells | about 82,000 | 87,197 synthesized at 12 merge entries (and 22 macros), 109,808 routed | r38 |
+| die area | at most 35,010 um2 | 35,007 um2, 264.6 x 132.3 um | r39 |
+| utilization | 66% in a 2:1 rectangle | 67.8% placed (floorplan check 66 ± 2%), 71.3% routed | r38 |
+| SLVT share | at most 32% | 3.9% of routed cells | r38 |
 | merge entries | 12 to 64 | 12, the value nearest 82,000 cells | r02 |
-| partial-write interval | at most 4.0 clk_host cycles | 11.96 at 12 entries (seeds 1 to 5: 11.43 to 12.61), 11.89 to 12.50 at 64 (miss) | r32, r24 |
-| full-write interval | | 6.16 and 6.13 at 12 entries | r32 |
-| residency | under 256 clk_host cycles | window 171 at 12 entries; every write of every bench run under 256 (longest 208, scrub run); 64 entries: workloads 176.5 to 202.5, full-write run 337 (miss) | r32, r24 |
-| static IR drop | 3% per rail | VDD 1.74% (12.2 mV), VSS 1.76% (12.3 mV) at 115.9 mW | r32 |
-| DRC, LVS | clean | clean as the sign-off command runs them; DRC on 367 of 378 windows by 30 draws, LVS traced on the whole GDS | r32, r33 |
-| router | no marker | none | r31 |
-| coverage, mutants | 90%, bars of the command | 99.4% lines, 99.3% branches; mutants 86.7% and 90.0% | r32 |
-| equivalence, scan flush | proved, every chain | routed netlist proved against the synthesized one by the command and against the RTL by the project's equivalence check; 147 of 80,267 of the command's RTL compare points rest on random cycles; 16 chains flushed; the merge buffer proved equal to its copy before the admission change | r32 |
+| partial-write interval | at most 4.0 clk_host cycles | 11.96 at 12 entries (seeds 1 to 5: 11.43 to 12.61), 11.89 to 12.50 at 64 (miss) | r39, r24 |
+| full-write interval | | 6.16 and 6.13 at 12 entries | r39 |
+| residency | under 256 clk_host cycles | window 171 at 12 entries; every write of every bench run under 256; 64 entries: workloads 176.5 to 202.5, full-write run 337 (miss) | r39, r37 |
+| timing register ranges | interface ranges | t_rddata_en 2 and 33 and spacings at 63 pass; t_wrlat 3 and 34 fail (miss) | r35, r37 |
+| static IR drop | 3% per rail | VDD 1.74% (12.2 mV), VSS 1.76% (12.3 mV) at 116.0 mW | r39 |
+| DRC, LVS | clean | clean as the sign-off command runs them; DRC on 367 of 378 windows by 30 draws, LVS traced on the whole GDS | r39, r40 |
+| router | no marker | none; global route ends with 11 edges one track over the adjusted capacity (listed) | r38 |
+| coverage, mutants | 90%, bars of the command | 99.4% lines, 99.3% branches; mutants 86.7% and 95.0% | r39 |
+| equivalence, scan flush | proved, every chain | routed netlist proved against the synthesized one by the command and against the RTL by the project's equivalence check; 162 of 76,811 of the command's RTL compare points rest on random cycles; 16 chains flushed; the merge buffer proved equal to its release 1.2 copy | r39 |
 
 ## Use
 
@@ -147,7 +145,7 @@ files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, design and lock in the sign-off command, the bench again with the crossing checks bound in, the flow through routing with its marker and slack check, the floorplan check, the own checks on bad inputs, the early constraint check and equivalence |
+| `make ci` | the test command: bench, mutants, design and lock in the sign-off command, the bench again with the crossing checks bound in, the flow through routing with its marker and slack check, the floorplan check, the own checks on bad inputs, the early constraint check and equivalence, and the range-limit bench |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/salatiga_rse/` |
 | `make gds` | the routed layout and its GDS |
 | `make views` | the hand-off views in `build/salatiga_rse/views/`: abstract LEF, Liberty at SS and FF, the SDC of both modes, the crossing report, the routed netlist, SPEF and GDS, and a manifest with the size and SHA-256 of the last three |
@@ -162,9 +160,10 @@ files.
 | `make xcheck` | four-state simulation: every control output known after the minimum resets |
 | `make model` | the two Murphi models (outside CI) |
 | `make admission-proof` | the proof that the merge buffer equals its copy before the admission change (`make admission-proof-bad` shows it refuting a broken copy) |
-| `make signoff` | the layout and views, the whole sign-off run, then the own checks (equivalence, scan flush, clock and crossing reports, four-state check, the 64-entry bench, the crossing checks, the floorplan check and the admission proof) |
+| `make bench-range` | the own bench at the range limits of the DRAM timing registers, one run a setting (`make bench-range-bad` shows it failing on two cut pipes) |
+| `make signoff` | the layout and views, the whole sign-off run, then the own checks (equivalence, scan flush, clock and crossing reports, four-state check, the 64-entry bench, the crossing checks, the range-limit bench, the floorplan check and the admission proof) |
 
-The hand-off views in `views/` are those of run r31. The netlist, SPEF and GDS
+The hand-off views in `views/` are those of run r38. The netlist, SPEF and GDS
 are build products: `views/manifest.txt` gives the size and SHA-256 of each,
 and the release notes record them. Integration is described in
 [doc/integration.rst](doc/integration.rst).
