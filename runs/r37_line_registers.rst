@@ -58,21 +58,30 @@ Checks of the changes
 check                              return path              both changes
 =================================  =======================  =======================
 locked bench (sign-off bench)      16 of 16, figures        16 of 16, figures
-                                   11.958, 6.16, 171        see r38
-mutants                            86.7% and 95.0%,         see r38
-                                   survivors 2, 12, 18, 20
+                                   11.958, 6.16, 171        11.958, 6.16, 171
+mutants                            86.7% and 95.0%,         86.7% and 95.0%,
+                                   survivors 2, 12, 18, 20  the same survivors
                                    and 90 as in r32
-four-state check (make xcheck)     see below                pass
-make bench64                       see below                listed miss only
-                                                            (full-write residency
-                                                            337), workloads 11.888,
-                                                            11.947, 12.499
+four-state check (make xcheck)     pass                     pass
+make bench64                       listed miss only         listed miss only
+                                   (full-write residency    (full-write residency
+                                   337), workloads 11.888,  337), workloads 11.888,
+                                   11.947, 12.499           11.947, 12.499
 make bench-crossings               12 runs pass             12 runs pass
+make bench-range                   not run                  listed misses only, as
+                                                            in r35
 admission proof (merge buffer      not touched              proved, broken copy
 against release 1.2)                                        refuted
-gate-level runs, equivalence of    on the layout of both    r38
-the routed netlist                 changes (r38)
+gate-level runs, equivalence of    on the layout of both    24 of 24; routed netlist
+the routed netlist                 changes (r38)            equal to the RTL (r38)
 =================================  =======================  =======================
+
+Neither change moves an R or H stage, so the ready closure and the mask read
+keep their cycles. No wire stage on the south-to-macro crossing was removed.
+The layout of r31 shows that two of them are needed for timing, the DFI read
+data register and the write data register, and the schedule needs the others
+(r34). The sc0 capture line was not a wire stage: its path from the gearbox
+to R1 takes one clk_dfi period and about +490 ps at SS by the estimate of r34.
 
 The admission miter now registers the decoder output for the new copy on every
 write-back of either subchannel, and compares the macro writes of both copies
