@@ -29,17 +29,17 @@ Changes
 
 Neither change touches the ports, the schedule tables or the interface.
 
-=================================  ============  ============  ============
-synthesis, whole block             r31           return path   both changes
-=================================  ============  ============  ============
-cells                              88,694        88,086        87,197
-registers                          25,650        25,010        24,498
-cell area                          20,156.7 um2  19,990.0 um2  19,813.3 um2
-placed utilization (floorplan      69.1%         68.2%         67.4%
+==================================  ============  ============  ============
+synthesis, whole block              r31           return path   both changes
+==================================  ============  ============  ============
+cells                               88,694        88,086        87,197
+registers                           25,650        25,010        24,498
+cell area                           20,156.7 um2  19,990.0 um2  19,813.3 um2
+placed utilization (floorplan       69.1%         68.2%         67.4%
 check)
-setup slack at placement, clk_dfi  +43.8 ps      +22.9 ps      +18.6 ps
-setup slack at placement, clk_host +205.1 ps     +175.7 ps     +224.5 ps
-=================================  ============  ============  ============
+setup slack at placement, clk_dfi   +43.8 ps      +22.9 ps      +18.6 ps
+setup slack at placement, clk_host  +205.1 ps     +175.7 ps     +224.5 ps
+==================================  ============  ============  ============
 
 Both columns place at density 0.72, as r31 did. Each change gains area at
 placement, and together they bring the placed utilization into the floorplan

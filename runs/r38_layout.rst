@@ -12,20 +12,20 @@ flow ran at eight threads pinned to eight cores.
 Flow figures
 ------------
 
-=============================  ====================  ====================
-                               r31                   r38
-=============================  ====================  ====================
-synthesized cells, registers   88,694, 25,650        87,197, 24,498
-placed cells and taps          16,705.2 um2, 69.1%   16,271.5 um2, 67.8%
-routed cells and taps          17,764.1 um2, 72.3%   17,436.4 um2, 71.3%
-logic cells after routing      110,803               109,808
-SLVT share after routing       3.0% of cells         3.9% of cells
-hold cells (tree, route, ECO)  4,769 / 3,472 / 4,381 5,341 / 3,798 / 3,086
-gcell edges over capacity      10                    11 (listed)
-global-route wire              1,173,062 um          1,203,446 um
-routed wire                    941,349 um            962,278 um
-router markers                 0                     0
-=============================  ====================  ====================
+==============================  =======================  =======================
+                                r31                      r38
+==============================  =======================  =======================
+synthesized cells, registers    88,694, 25,650           87,197, 24,498
+placed cells and taps           16,705.2 um2, 69.1%      16,271.5 um2, 67.8%
+routed cells and taps           17,764.1 um2, 72.3%      17,436.4 um2, 71.3%
+logic cells after routing       110,803                  109,808
+SLVT share after routing        3.0% of cells            3.9% of cells
+hold cells (tree, route, ECO)   4,769 / 3,472 / 4,381    5,341 / 3,798 / 3,086
+gcell edges over capacity       10                       11 (listed)
+global-route wire               1,173,062 um             1,203,446 um
+routed wire                     941,349 um               962,278 um
+router markers                  0                        0
+==============================  =======================  =======================
 
 The placed utilization is inside the floorplan check's band (66 ± 2%), and the
 check passes. Routing ends with no marker and no pin over a slew, capacitance

@@ -53,7 +53,7 @@ registers                       25,650                 24,498
   every other unit              20,292                 20,292
 logic cells, sign-off           88,438                 87,053
 cells, routed                   110,803                109,808
-hold buffers inserted, repair  12,622                 12,225
+hold buffers inserted, repair   12,622                 12,225
 utilization, placed             69.1%                  67.8%
 utilization, routed             72.3%                  71.3%
 cell area, sign-off             17,561 um2             17,233 um2

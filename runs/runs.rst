@@ -436,7 +436,7 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - 87,197 synthesized / 109,808 routed
      - 16,272 placed, 17,436 routed (cells and taps)
-     - `layout <r38_layout.rst>`_, `r38 paths <r38_worst_paths.txt>`_, `r38 summary <r38_layout_summary.txt>`_, `edge simulation <r38_edge_sim.txt>`_, `registers by unit <r38_register_units.txt>`_
+     - `layout <r38_layout.rst>`_, `r38 paths <r38_worst_paths.txt>`_, `r38 summary <r38_layout_summary.txt>`_, `r38 edge simulation <r38_edge_sim.txt>`_, `registers by unit <r38_register_units.txt>`_
    * - r39
      - 95b0f41
      - whole recorded sign-off from a clean checkout, release 1.3: SIGNOFF OPEN (28 groups pass, goals open on the listed partial-write interval)
@@ -447,7 +447,7 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - 87,175 (sign-off count)
      - 17,233
-     - `release 1.3 <release_1.3.rst>`_, `r39 excerpt <r39_signoff.txt>`_, `hold compare <r39_hold_compare.txt>`_
+     - `release 1.3 <release_1.3.rst>`_, `r39 excerpt <r39_signoff.txt>`_, `r39 hold compare <r39_hold_compare.txt>`_
    * - r40
      - 95b0f41
      - DRC of the sign-off command with the 29 further seeds of r33 on the layout of r38
@@ -458,4 +458,4 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - not read
      - not read
-     - `DRC windows <r40_drc_windows.rst>`_
+     - `r40 DRC windows <r40_drc_windows.rst>`_
