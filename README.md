@@ -153,7 +153,8 @@ files.
 | `make edge-sim` | timed gate-level simulation of the divided clock edges across every reset, with the layout's delays at SS and FF |
 | `make images`, `make run-images RUN=rNN` | the six layout pictures, and their small copies in `runs/` |
 | `make layout-report` | the five worst setup and hold paths of each mode and corner, utilization, SLVT share, clock trees and crossings of the layout |
-| `make hold-compare SIGNOFF_DIR=...` | the flow's 20 worst hold ends of each mode at FF beside those of a sign-off run of the same layout |
+| `make hold-compare SIGNOFF_DIR=...` | the flow's 20 worst hold ends of each mode at FF beside those of a sign-off run of the same layout; it fails where the flow reads an end better than sign-off |
+| `make hold-retime FINAL_DIR=... SIGNOFF_DIR=...` | the same comparison for another build's final layout, its hold ends read again with the current flow scripts and port references |
 | `make area-breakdown AREA_LAYOUT=... AREA_BASE_LAYOUT=...` | cells, area and registers by unit, and the cells that each flow step adds, against a second layout |
 | `make pin-table` | the pin table of the integration notes, generated from the abstract LEF in `views/` |
 | `make bench64` | the testbench at 64 merge entries |
