@@ -16,6 +16,7 @@ include model/model.mk
 include tools/bench64.mk
 include scripts/bench_crossings.mk
 include scripts/bench_range.mk
+include scripts/bench_ports.mk
 include scripts/edge_sim.mk
 include tools/edge_sim.mk
 

@@ -1,0 +1,28 @@
+# Own runs of the top-level testbench for the port cases that the sign-off list of twelve runs
+# leaves out. Each run is judged like a sign-off run, and any failure fails the target.
+
+PORTS_DIR = build/bench_ports
+PORTS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+PORTS_MODELS = models/fakeregfile_64x64.v models/fakeram7_256x32.v models/fakeram_256x64.v
+PORTS_BENCH = tb/rse_ref_pkg.sv tb/rse_dram_model.sv tb/salatiga_rse_tb.sv
+PORTS_SECONDS ?= 120
+
+# A run is TEST:SEED
+PORTS_RUNS ?=
+
+.PHONY: bench-ports
+
+$(PORTS_DIR)/obj/Vsalatiga_rse_tb: $(PORTS_RTL) $(PORTS_MODELS) $(PORTS_BENCH) $(BENCH64_DIR)/cells.sv
+	mkdir -p $(PORTS_DIR)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module salatiga_rse_tb --output-split 20000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  -Mdir $(PORTS_DIR)/obj $^ > $(PORTS_DIR)/build.log 2>&1 || (tail -20 $(PORTS_DIR)/build.log; exit 1)
+
+bench-ports: $(PORTS_DIR)/obj/Vsalatiga_rse_tb
+	@test -n "$(strip $(PORTS_RUNS))" || { echo "bench-ports: no runs"; exit 1; }
+	@status=0; for run in $(PORTS_RUNS); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(PORTS_DIR)/$${test}_$$seed.log; \
+	  timeout $(PORTS_SECONDS) $< +test=$$test +seed=$$seed +period_ns=0.909 > $$log 2>&1; code=$$?; \
+	  echo "$$test seed $$seed: $$(grep -e '^BENCH' $$log | tail -n 1) $$(grep -e '^residency:' $$log)"; \
+	  python3 scripts/bench_judge.py $$log $$code bench_ports || { grep -m 3 -e '^FAIL' -e '%Error' $$log; status=1; }; \
+	done; exit $$status
