@@ -197,6 +197,8 @@ module salatiga_rse_tb;
   logic [3:0] phase_reg_history;
   int host_edges;
   logic host_ready_last;
+  logic host_pin_at_edge;                       // rst_host_n at the last clk_dfi edge
+  int host_reset_edges;                         // clk_host edges that sampled rst_host_n low
   logic host_hit_valid_last;
   logic reg_ack_last;
   logic [31:0] reg_rdata_last;
@@ -801,6 +803,19 @@ module salatiga_rse_tb;
     phase_reg_history = {phase_reg_history[2:0], phase_reg};
   endfunction
 
+  // Counting the first clk_host edge that samples rst_host_n low as edge 1, the port is closed from edge 4
+  function automatic void check_host_reset_ready();
+    if (!checks_armed || dfi_reset_fall != -1 || cycle - dfi_reset_rise <= 16) begin
+      host_reset_edges = 0;
+      return;
+    end
+    if (phase_host_last !== 1'b1) return;
+    if (host_pin_at_edge === 1'b0) host_reset_edges++;
+    else host_reset_edges = 0;
+    if (host_reset_edges >= 4 && host_ready_last === 1'b1)
+      fail($sformatf("host_req_ready is 1 at clk_host edge %0d of a host reset", host_reset_edges));
+  endfunction
+
   // Outputs of the divided domains change only on their own edges
   function automatic void check_divided_outputs(input logic edge_host, input logic edge_reg);
     bit host_quiet;
@@ -1021,7 +1036,7 @@ module salatiga_rse_tb;
       w.measured = window_open;
       pending[key].push_back(w);
       if (residency_checked) residency_watch.push_back('{key, w.serial, w.accept_cycle});
-      accept_log.push_back('{key, w.serial, w.accept_cycle, (test_name != "resets") ? bank_rows_setting : -1});
+      accept_log.push_back('{key, w.serial, w.accept_cycle, (test_name != "resets" && test_name != "host_reset_ready") ? bank_rows_setting : -1});
       newest_serial[key] = w.serial;
       last_accept[key] = cycle + 1;
       if (window_open && cycle + 1 < window_end) begin
@@ -1327,6 +1342,7 @@ module salatiga_rse_tb;
     // Edges that close this cycle, from the phase outputs sampled in it
     edge_host = phase_host === 1'b1;
     edge_reg = phase_reg === 1'b1;
+    check_host_reset_ready();
     check_divided_outputs(phase_host_last === 1'b1, phase_reg_history[0] === 1'b1);
     check_phases();
     check_unknown_outputs();
@@ -1410,6 +1426,7 @@ module salatiga_rse_tb;
   endfunction
 
   always @(negedge clk_dfi) monitor();
+  always @(posedge clk_dfi) host_pin_at_edge = rst_host_n;
 
   // TEST SEQUENCE HELPERS
   task automatic wait_cycles(input int count);
@@ -2951,6 +2968,23 @@ module salatiga_rse_tb;
     check_status_clean("resets");
   endtask
 
+  // host_reset_ready: host resets alone at each clk_dfi phase, with light traffic and the port ready
+  task automatic test_host_reset_ready();
+    string what;
+    for (int round = 0; round < 16; round++) begin
+      what = $sformatf("round %0d host reset at phase %0d", round, round % 4);
+      background_traffic(random_range(20, 80), 30);
+      wait_phase(round % 4);
+      set_reset_pins(0, 1, 0);
+      wait_cycles(64 + random_range(0, 6));
+      release_reset_pins(0, 1, 0);
+      wait_ready(what);
+      drain();
+      settle_uncertain();
+      check_dram(what);
+    end
+  endtask
+
   // RESIDENCY CHECK
   // The bound holds for steady host writes. Runs whose traffic it cannot cover are named here.
   function automatic void choose_residency_check();
@@ -2958,7 +2992,8 @@ module salatiga_rse_tb;
     residency_exemption = "";
     case (test_name)
       "refresh": residency_exemption = "offers with deadline 1 take every slot and starve the engine by design";
-      "resets": residency_exemption = "resets in mid-traffic drop or poison accepted writes and restart the drain";
+      "resets", "host_reset_ready":
+        residency_exemption = "resets in mid-traffic drop or poison accepted writes and restart the drain";
       default: ;
     endcase
     if (residency_exemption != "") residency_checked = 0;
@@ -2975,6 +3010,7 @@ module salatiga_rse_tb;
       "regs": test_regs();
       "resets": test_resets();
       "bank_rows": test_bank_rows();
+      "host_reset_ready": test_host_reset_ready();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3015,6 +3051,8 @@ module salatiga_rse_tb;
     phase_reg_history = 0;
     host_edges = 0;
     host_ready_last = 0;
+    host_pin_at_edge = 0;
+    host_reset_edges = 0;
     host_hit_valid_last = 0;
     reg_ack_last = 0;
     reg_rdata_last = 0;
