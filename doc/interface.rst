@@ -934,8 +934,9 @@ a clk_reg edge, so its first working clk_host edge is also a clk_reg edge.
 After a clk_dfi reset this release comes 35 clk_dfi cycles after the clk_dfi
 domain's own (edge 51 in the count above).
 
-* ``host_req_ready`` is 0 from the first clk_host edge of the reset.
-  ``host_hit_valid`` is 0 during the reset, and no answer is given for probes
+* Counting the first clk_host edge that samples ``rst_host_n`` low as edge 1,
+  the synchronized reset is asserted at edge 3, and ``host_req_ready`` is 0
+  when sampled at edge 4 and after. ``host_hit_valid`` is 0 during the reset, and no answer is given for probes
   accepted before it.
 * Every merge entry is emptied. Writes accepted before the reset that have no
   granted WR are lost.

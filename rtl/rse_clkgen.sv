@@ -15,6 +15,7 @@ module rse_clkgen (
   output logic phase_reg_host,                  // clk_host cycle ends on a clk_reg edge
   output logic rst_dfi,
   output logic rst_host,
+  output logic rst_host_next,                   // rst_host at the next clk_host edge
   output logic rst_reg,
   output logic host_rst_dfi,
   output logic dfi_in_reset_reg,
@@ -178,9 +179,12 @@ module rse_clkgen (
   );
 
   // Released only on an edge that is not a clk_reg edge, so the first active edge is one
+  logic rst_host_d;
+
+  assign rst_host_d = !host_released || host_hold_xq || (rst_host_q && phase_reg_host_xq);
+
   always_ff @(posedge clk_host) begin
-    if (!host_released || host_hold_xq) rst_host_q <= 1'b1;
-    else if (!phase_reg_host_xq) rst_host_q <= 1'b0;
+    rst_host_q <= rst_host_d;
   end
 
   always_ff @(posedge clk_host) begin
@@ -208,6 +212,7 @@ module rse_clkgen (
   // Resets are held inactive while shifting
   assign rst_dfi = rst_dfi_q & ~test_mode;
   assign rst_host = rst_host_q & ~test_mode;
+  assign rst_host_next = rst_host_d & ~test_mode;
   assign rst_reg = rst_reg_q & ~test_mode;
   assign host_rst_dfi = host_reset_dfi_xq & ~test_mode;
   assign dfi_in_reset_reg = dfi_reset_for_reg_xq;

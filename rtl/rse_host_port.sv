@@ -4,6 +4,7 @@ module rse_host_port
 (
   input  logic clk_host,
   input  logic rst_host,
+  input  logic rst_host_next,
   input  logic scan_en,
 
   // HOST PINS
@@ -162,9 +163,10 @@ module rse_host_port
     end
   end
 
-  // A return announced in R0 closes the port in R1 on both subchannels
+  // A return announced in R0 closes the port in R1 on both subchannels. The port also closes on the
+  // edge that asserts the reset, so that no write is taken at the first edge of H0 in reset.
   always_ff @(posedge clk_host) begin
-    if (rst_host) begin
+    if (rst_host || rst_host_next) begin
       host_req_ready <= 1'b0;
     end else begin
       host_req_ready <= port_up & ~(|ret_announce_valid) & (&accept_ok);

@@ -102,6 +102,7 @@ module salatiga_rse
   logic reg_phase_host;
   logic rst_dfi;
   logic rst_host;
+  logic rst_host_next;
   logic rst_reg;
   logic host_rst_dfi;
   logic dfi_in_reset_reg;
@@ -123,6 +124,7 @@ module salatiga_rse
     .phase_reg_host(reg_phase_host),
     .rst_dfi(rst_dfi),
     .rst_host(rst_host),
+    .rst_host_next(rst_host_next),
     .rst_reg(rst_reg),
     .host_rst_dfi(host_rst_dfi),
     .dfi_in_reset_reg(dfi_in_reset_reg),
@@ -317,6 +319,7 @@ module salatiga_rse
   rse_host_port u_host_port (
     .clk_host(host_clk),
     .rst_host(rst_host),
+    .rst_host_next(rst_host_next),
     .scan_en(scan_en),
     .host_req_valid(host_req_valid),
     .host_req_write(host_req_write),
