@@ -25,11 +25,11 @@ include tools/edge_sim.mk
 all: gds
 
 # CONTINUOUS INTEGRATION
-ci: bench bench-crossings bench-range final check-route layout-check check-floorplan check-bad-inputs early equiv
+ci: bench bench-crossings bench-range bench-ports final check-route layout-check check-floorplan check-bad-inputs early equiv
 
-# Testbench, mutants, design description and lock, in the sign-off command
+# Testbench, coverage, mutants, design description and lock, in the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # Constraints and taps on the placed layout
 early: $(BUILD)/4_place.def
@@ -51,7 +51,7 @@ check-floorplan: $(BUILD)/4_place.odb
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks xcheck bench64 bench-crossings bench-range check-floorplan admission-proof || status=1; \
+	$(MAKE) -k checks xcheck bench64 bench-crossings bench-range bench-ports check-floorplan admission-proof || status=1; \
 	exit $$status
 
 clean:

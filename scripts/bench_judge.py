@@ -4,7 +4,7 @@ import sys
 from pathlib import Path
 
 # The bench sums its failures by kind: the first 64 characters of the text, digits as '#'
-RESIDENCY_KIND = re.compile(r"^write to sc# rank # bank #+ row #x[#a-f]+ col #+ accepted")
+RESIDENCY_KIND = re.compile(r"^residency: write to sc# rank # bank #+ row #x")
 KIND = re.compile(r"^failures: (\d+) x (.*)$")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL \((\d+) failures?\))$")
 

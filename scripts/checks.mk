@@ -66,4 +66,10 @@ check-bad-inputs: $(BUILD)/4_place.def
 	@if python3 scripts/bench_judge.py tests/cases/bench_mixed_failures.log 1 bench_crossings_residency > $(CHECK_DIR)/bad_bench.log 2>&1; then \
 	    echo "bench_judge passed a run with a failure other than residency"; exit 1; fi
 	grep -q '^bench_judge FAIL: .*2 failures, 1 of them residency' $(CHECK_DIR)/bad_bench.log
+	@if python3 scripts/bench_judge.py tests/cases/bench_bank_rows.log 1 bench64_residency > $(CHECK_DIR)/bad_bench_rows.log 2>&1; then \
+	    echo "bench_judge passed a bank-rows failure as residency"; exit 1; fi
+	grep -q '^bench_judge FAIL: .*1 failures, 0 of them residency' $(CHECK_DIR)/bad_bench_rows.log
+	@if python3 scripts/bench_judge.py tests/cases/bench_residency_only.log 1 bench64_workload > $(CHECK_DIR)/bad_bench_key.log 2>&1; then \
+	    echo "bench_judge passed residency failures under a key that signoff/pending does not list"; exit 1; fi
+	grep -q '^bench_judge FAIL: .*does not list bench64_workload' $(CHECK_DIR)/bad_bench_key.log
 	@echo "check-bad-inputs: all four checks fail on their bad cases"

@@ -515,7 +515,7 @@ module salatiga_rse_tb;
     if (value > residency_longest) residency_longest = value;
     if (residency_checked && value >= residency_bound && !residency_reported.exists(w.serial)) begin
       residency_reported[w.serial] = 1;
-      fail($sformatf("write to %s accepted at cycle %0d got its WR at %0d, %0.1f clk_host cycles, bound %0d",
+      fail($sformatf("residency: write to %s accepted at cycle %0d got its WR at %0d, %0.1f clk_host cycles, bound %0d",
                      key_text(key), w.accept_cycle, command_cycle, value, residency_bound));
     end
   endfunction
@@ -543,7 +543,7 @@ module salatiga_rse_tb;
       if (rows.size() > bank_rows_most) bank_rows_most = rows.size();
       if (rows.size() > bank_rows_pass_most) bank_rows_pass_most = rows.size();
       if (w.limit > 0 && rows.size() > w.limit)
-        fail($sformatf("write to %s accepted at cycle %0d found %0d other rows of its bank pending, MERGE_CTRL bank rows %0d",
+        fail($sformatf("bank rows: write to %s accepted at cycle %0d found %0d other rows of its bank pending, MERGE_CTRL bank rows %0d",
                        key_text(w.key), w.accept_cycle, rows.size(), w.limit));
     end
     // Writes accepted 4,000 clk_dfi cycles before the next one to judge no longer count
@@ -566,7 +566,7 @@ module salatiga_rse_tb;
     if (residency_watch.size() == 0 || residency_reported.exists(oldest.serial)) return;
     if (cycle - oldest.accept_cycle < 2 * residency_bound + timing.t_wrlat + 4) return;
     residency_reported[oldest.serial] = 1;
-    fail($sformatf("write to %s accepted at cycle %0d has no WR by cycle %0d, bound %0d clk_host cycles",
+    fail($sformatf("residency: write to %s accepted at cycle %0d has no WR by cycle %0d, bound %0d clk_host cycles",
                    key_text(oldest.key), oldest.accept_cycle, oldest.accept_cycle + 2 * residency_bound,
                    residency_bound));
   endfunction
