@@ -43,12 +43,15 @@ $(BENCH64_DIR)/obj/Vsalatiga_rse_tb: $(BENCH64_DIR)/salatiga_rse.sv $(BENCH64_DI
 	  $(BENCH64_FILES) $(BENCH64_DIR)/salatiga_rse.sv $(BENCH64_MODELS) $(BENCH64_BENCH) $(BENCH64_DIR)/cells.sv \
 	  > $(BENCH64_DIR)/build.log 2>&1 || (tail -20 $(BENCH64_DIR)/build.log; exit 1)
 
-# Every run is judged, and the target fails after the last one if any run failed. A run that fails only
-# the residency check passes while signoff/pending lists it.
+# Every run is judged, and the target fails after the last one if any run failed. The full-write run
+# is judged under bench64_residency, so that it passes while signoff/pending lists that key and it
+# fails only the residency check. The workload runs are judged under bench64_workload, which is not
+# listed, so any failure of theirs fails the target.
 bench64: $(BENCH64_DIR)/obj/Vsalatiga_rse_tb
 	@status=0; for run in full:6 $(addprefix workload:,$(BENCH64_WORKLOAD_SEEDS)); do \
 	  test=$${run%:*}; seed=$${run#*:}; log=$(BENCH64_DIR)/$${test}_$$seed.log; \
+	  key=$$(test $$test = full && echo bench64_residency || echo bench64_workload); \
 	  $< +test=$$test +seed=$$seed +period_ns=0.909 > $$log 2>&1; code=$$?; \
 	  echo "$$test seed $$seed: $$(grep -e '^BENCH' $$log | tail -n 1), $$(grep -e '^FIGURE' $$log | tr '\n' ' ')$$(grep -e '^residency:' $$log)"; \
-	  python3 scripts/bench_judge.py $$log $$code bench64_residency || { grep -m 3 -e '^FAIL' $$log; status=1; }; \
+	  python3 scripts/bench_judge.py $$log $$code $$key || { grep -m 3 -e '^FAIL' $$log; status=1; }; \
 	done; exit $$status
