@@ -200,11 +200,11 @@ Decoding
 
 Each codeword is decoded on its own and the results are then combined.
 
-* S0 = S1 = 0: the codeword is clean.
+* S0 = S1 = 0: the codeword is clean, with or without a mark.
 * Without a mark, S0 ≠ 0, S1 ≠ 0 and *j* = (log S1 − log S0) mod 255 in 0 to 9:
   a single error at device *j* with value S0.
 * Without a mark, anything else: uncorrectable.
-* With a mark on device *m*: the codeword is corrected at device *m* with value
+* Otherwise, with a mark on device *m*: the codeword is corrected at device *m* with value
   S0. If S1 ≠ α\ :sup:`m`\ ·S0, a second error is detected and the codeword is
   uncorrectable.
 
@@ -309,7 +309,9 @@ never carries older data than a WR before it to the same line.
 
 Every entry is drained. An entry becomes urgent when its age reaches the urgent
 age of ``MERGE_CTRL`` (192 clk_host cycles after reset), and the arbiter then
-gives it priority over offers with a deadline of 1 or more.
+gives it priority over offers with a deadline of 1 or more. A request keeps
+the urgency it had when the drain queued it, so a new urgent age acts on later
+requests.
 
 Read-modify-write and poison
 ----------------------------
@@ -401,7 +403,9 @@ engine      0 for an urgent merge entry, otherwise 128, and     2
 offer       ``offer_deadline``                                  3
 ==========  ==================================================  =========
 
-A candidate is legal when every DDR5 rule below allows it in that slot. The
+A candidate is legal when every DDR5 rule below allows it in that slot, and a
+RD only while fewer than seven RDs of its subchannel are tracked (see `Data and
+enables`_). The
 decision uses bank-state ready bits that are registered, so a command that
 first becomes legal in a slot may be refused in that slot. In addition, in the
 slot after any command the arbiter allows no command to the same rank, and in
@@ -467,8 +471,12 @@ Data and enables
   the cycle in which a RD is on the command outputs. It is driven for every
   RD, offered or the engine's own.
 * The PHY returns read data with ``rddata_valid`` = 2'b11 for four cycles per
-  burst, in command order, at any latency. Bursts may be separated by gaps, but
-  a burst has no gap. ``rddata_valid`` must be 2'b00 or 2'b11.
+  burst, in command order, at any latency. A burst starts no earlier than the
+  cycle after its ``rddata_en`` rises. Bursts may be separated by gaps, but a
+  burst has no gap. ``rddata_valid`` must be 2'b00 or 2'b11. The engine tracks
+  at most seven RDs of a subchannel, offered ones included, each from its
+  command until up to four clk_dfi cycles after its last data beat, and no RD
+  is legal while seven are tracked.
 * The engine tracks every RD in order and uses only the data of its own RMW
   and scrub reads. The data of offered RDs belongs to the host read path
   outside and is dropped.
@@ -506,7 +514,7 @@ REFab                                   every bank of the rank precharged
 REFsb of bank index *b*                 bank *b* of every bank group
                                         precharged for tRP, blocks them for
                                         tRFCsb
-REFsb to ACT of another bank, rank      tREFSBRD
+REFsb to ACT of any bank, rank          tREFSBRD
 ======================================  =====================================
 
 Refresh
@@ -521,13 +529,16 @@ then be 2145, which is its reset value; for all-bank refresh software writes
 4290. Up to four refreshes (four REFab, or four sets of REFsb) may be postponed
 or pulled in. A refresh is pulled in only while the rank has no queued engine
 request. An owed refresh that is not urgent takes at most one refresh (one
-REFab or one set of REFsb) between engine RD or WR commands to the rank, and
+REFab or one set of REFsb) between engine RD or WR commands to the rank while
+the rank has queued engine requests, and
 neither kind precharges or refreshes a bank that a queued line or a due WR
 still needs. A refresh is urgent when four are postponed, and then outranks
 every other source. When both ranks are urgent, the rank that became urgent
 first is refreshed first. The banks that a refresh needs are precharged by the
 engine (PREsb for REFsb, PREab for REFab) and reported like any other command.
-``REFRESH1.enable`` = 0 stops refresh.
+``REFRESH1.enable`` = 0 stops refresh. ``same_bank`` is changed only while
+``enable`` is 0. Clearing ``enable`` clears the postponed count, the REFsb
+rotation and the interval.
 
 Register port
 =============
@@ -635,7 +646,7 @@ REFRESH0   [31:16]  tRFC1        325    REFab to any command of the rank
 REFRESH1   [15:0]   tRFCsb       143    REFsb to any command of its banks
 REFRESH1   [16]     same_bank    1      1 REFsb in rotation, 0 REFab
 REFRESH1   [17]     enable       1      refresh on
-REFRESH1   [31:24]  tREFSBRD     33     REFsb to ACT of another bank
+REFRESH1   [31:24]  tREFSBRD     33     REFsb to ACT of any bank
 =========  =======  ===========  =====  ==============================================
 
 DFI status
@@ -669,7 +680,8 @@ MERGE_STATUS  [6:0]    RO      0                     sc0 entries in use
 MERGE_STATUS  [14:8]   RO      0                     sc1 entries in use
 SCRUB_CTRL    [0]      RW      0                     patrol scrub on
 SCRUB_CTRL    [1]      RW      0                     auto-mark on
-SCRUB_CTRL    [31:8]   RW      4096                  clk_host cycles between scrub reads
+SCRUB_CTRL    [31:8]   RW      4096                  clk_host cycles between scrub reads,
+                                                      at least 3; smaller values act as 3
 SCRUB_POS     [30:0]   RO      0                     sc0 patrol position {rank, bank, row, col}:
                                                      [30] rank, [29:25] bank, [24:7] row, [6:0] col
 ERR_STATUS    [0]      RW1C    0                     uncorrectable line, sc0
@@ -717,6 +729,8 @@ bits     meaning
 [31]     valid
 [3:0]    marked device, 0 to 9
 =======  ===========================================================
+
+Other bits read 0.
 
 Log record, 64 bits, one per non-clean line:
 
@@ -906,7 +920,8 @@ During the reset and afterwards:
 * The DFI outputs deselect (``cs`` 2'b11, enables 0, addresses 0) from the
   fifth clk_dfi edge after ``rst_dfi_n`` falls. A command granted before the
   synchronized reset reached the arbiter can still leave on the edges before
-  that, so the DRAM must be reset with the block. A burst in
+  that, so the DRAM must be reset with the block. The command in the cycle that
+  ends on edge 4 is not reported. A burst in
   progress is cut, so the DRAM must be brought back to a known state outside
   the block before traffic resumes. After the reset, bank state takes every
   bank as precharged with every timer expired, and refresh starts a new
@@ -936,8 +951,8 @@ domain's own (edge 51 in the count above).
 
 * Counting the first clk_host edge that samples ``rst_host_n`` low as edge 1,
   the synchronized reset is asserted at edge 3, and ``host_req_ready`` is 0
-  when sampled at edge 4 and after. ``host_hit_valid`` is 0 during the reset, and no answer is given for probes
-  accepted before it.
+  when sampled at edge 4 and after. ``host_hit_valid`` is 0 during the reset,
+  and no answer is given for probes accepted before it.
 * Every merge entry is emptied. Writes accepted before the reset that have no
   granted WR are lost.
 * In the clk_dfi domain the engine's queue is emptied, staged write lines are
@@ -952,21 +967,27 @@ domain's own (edge 51 in the count above).
   read has returned and every granted write has been sent, and the queue
   credits are back. With the minimum reset length this has happened by the
   release. ``host_req_ready`` is then 1 from the third clk_host edge after the
-  release edge, and a transfer in that first ready cycle is accepted.
+  release edge, and a transfer in that first ready cycle is accepted. Counting
+  the first clk_host edge that samples ``rst_host_n`` high as edge 1, the
+  release edge is edge 3, or edge 4 when edge 3 is a clk_reg edge, so
+  ``host_req_ready`` is first sampled 1 at edge 7 or 8.
 
 clk_reg reset
 -------------
 
 The register domain is in reset while its synchronized pin or the hold from
 the clk_dfi domain is asserted. After a clk_dfi reset it leaves reset on the
-clk_reg edge 37 clk_dfi cycles after the clk_dfi domain (edge 41).
+clk_reg edge 37 clk_dfi cycles after the clk_dfi domain (edge 53).
 
-* ``reg_ack`` is 0 from the first clk_reg edge at which the synchronized reset
-  acts, the third clk_reg edge after ``rst_reg_n`` falls. An access that
-  completes before that edge is acknowledged.
+* Counting the first clk_reg edge that samples ``rst_reg_n`` low as edge 1,
+  ``reg_ack`` is 0 from edge 5. An access acknowledged at edge 4 or before has
+  been performed.
 * An access in progress is aborted and gets no ``reg_ack``. A response that
   arrives later from its target is discarded.
 * No setting changes.
+* After ``rst_reg_n`` alone, counting the first clk_reg edge that samples it
+  high as edge 1, the domain leaves reset at edge 3, and edge 4 is its first
+  working edge.
 * A request that is held through the reset is never answered. The requester
   must drop ``reg_req`` for at least one cycle and raise it again. A request
   raised after the release is sampled at the first working clk_reg edge.

@@ -787,10 +787,14 @@ lines, drops the merge hold while the buffer is at its occupancy limit, and
 holds a line's bank from its request to its stage read against open entries
 for another row of that bank. No WR then has to reopen its row.
 
-With the bank admission rule at its reset value of 1 (see `Residency and
-occupancy`_), the bench measures 11.4 to 12.6 clk_host cycles per partial
-write at 12 entries (workload seeds 1 to 5) and 11.9 to 12.5 at 64 (seeds 1
-to 3), run record r24. The rule holds the buffer to the lines that fit one
+The bench measures the rate with the sustained workload: the host port always
+holds a partial write to a new random line, the subchannel alternates from one
+write to the next, and the PHY returns read data 1 to 6 clk_dfi cycles after
+``rddata_en`` rises. With the bank admission rule at its reset value of 1 (see
+`Residency and occupancy`_), it gives 11.4 to 12.6 clk_host cycles per
+partial write at 12 entries (workload seeds 1 to 5) and 11.9 to 12.5 at 64
+(seeds 1 to 3), run record r24. With the subchannel of each write drawn at
+random, the same traffic gives 12.4 to 13.7 at 12 entries. The rule holds the buffer to the lines that fit one
 row per bank, about ten for random addresses at either size, and the round
 trip of those lines sets the rate. With the rule off (bank rows 0) the
 schedule gives 7.71 to 7.88 at 12 entries and 4.90 to 4.97 at 64 (run r20).
@@ -858,9 +862,8 @@ the queue, about 46 clk_dfi cycles) runs while the bank closes its old row and
 refreshes, so it adds nothing to the sum. The sum is 10.5 cycles under the
 bound of 256, a margin that rests on the estimate of the data-bus waits: the
 bound holds for any addresses while each of the two reads waits for at most
-one WR-to-RD turnaround and the host scheduler's offers leave the engine its
-slots. Offers with deadline 1 take every slot and are not covered (the
-refresh run).
+one WR-to-RD turnaround. The bound holds without offers. Offers of any
+deadline can lengthen it.
 
 The data-bus term grows with the lines ahead of a line on the bus, not only in
 its bank. At 12 entries at most ten host lines are held, and every run of the
@@ -955,8 +958,7 @@ Bench runs
 ==========================================  ==============================================
 run                                         checks
 ==========================================  ==============================================
-sustained workload                          a partial write to a distinct line every four
-                                            cycles per subchannel; prints
+sustained workload                          the workload of `Throughput bound`_; prints
                                             ``FIGURE partial_write_cycles`` (≤ 4.0) and
                                             ``FIGURE residency_max_cycles`` over the
                                             window; gives the activity for power
