@@ -793,8 +793,7 @@ write to the next, and the PHY returns read data 1 to 6 clk_dfi cycles after
 ``rddata_en`` rises. With the bank admission rule at its reset value of 1 (see
 `Residency and occupancy`_), it gives 11.4 to 12.6 clk_host cycles per
 partial write at 12 entries (workload seeds 1 to 5) and 11.9 to 12.5 at 64
-(seeds 1 to 3), run record r24. With the subchannel of each write drawn at
-random, the same traffic gives 12.4 to 13.7 at 12 entries. The rule holds the buffer to the lines that fit one
+(seeds 1 to 3), run record r24. The figure holds for this traffic only. The rule holds the buffer to the lines that fit one
 row per bank, about ten for random addresses at either size, and the round
 trip of those lines sets the rate. With the rule off (bank rows 0) the
 schedule gives 7.71 to 7.88 at 12 entries and 4.90 to 4.97 at 64 (run r20).
