@@ -8,7 +8,7 @@ PORTS_BENCH = tb/rse_ref_pkg.sv tb/rse_dram_model.sv tb/salatiga_rse_tb.sv
 PORTS_SECONDS ?= 120
 
 # A run is TEST:SEED
-PORTS_RUNS ?=
+PORTS_RUNS ?= scrub_reserve:1 patrol_residency:3 patrol_residency:9 patrol_skip:1
 
 .PHONY: bench-ports
 

@@ -379,6 +379,9 @@ module salatiga_rse_tb;
   bit watched[logic [31:0]];
   int scrub_chase[logic [31:0]];                 // host write spacing after the scrub read of a line
   int scrub_read_at[logic [31:0]];
+  bit scrub_seen[logic [31:0]];                  // lines that had a scrub RD
+  int scrub_rd_recent[2][$];                     // scrub RD command cycles within the read latency
+  int scrub_rd_crowd[2];                         // most scrub RDs of one subchannel held at once
 
   // OCCUPANCY
   int occupancy_limit;
@@ -746,6 +749,15 @@ module salatiga_rse_tb;
       delayed.push_back(r);
       delayed_edge.push_back(host_edges + scrub_chase[key]);
       scrub_read_at[key] = e.command_cycle;
+    end
+    if (scrub) begin
+      scrub_seen[key] = 1;
+
+      // A scrub entry is held at least until its data returns, t_rddata_en after the RD
+      while (scrub_rd_recent[sc].size() != 0 && scrub_rd_recent[sc][0] <= e.command_cycle - timing.t_rddata_en)
+        void'(scrub_rd_recent[sc].pop_front());
+      scrub_rd_recent[sc].push_back(e.command_cycle);
+      if (scrub_rd_recent[sc].size() > scrub_rd_crowd[sc]) scrub_rd_crowd[sc] = scrub_rd_recent[sc].size();
     end
     result = decode_line(e.line, mark_valid(key), mark_device(key));
     if (scrub && chase_scrub && result.status != DECODE_UNCORRECTABLE) begin
@@ -2167,6 +2179,160 @@ module salatiga_rse_tb;
     test_scrub_marks();
   endtask
 
+  // PATROL AGAINST HOST TRAFFIC
+  // The port is offered a write to one of a pool of lines in every clk_host cycle
+  task automatic saturate_port(input line_address_t pool[$], input int edges, output int accepted);
+    int start;
+    start = host_accepts;
+    for (int i = 0; i < edges; i++) begin
+      while (host_queue.size() < 2) begin
+        line_address_t a;
+        a = pool[random_range(0, pool.size() - 1)];
+        host_write(random32() & 1, a, random_range(0, 1) ? 64'hFFFF_FFFF_FFFF_FFFF : random_partial(), random_line());
+      end
+      wait_host_edges(1);
+    end
+    accepted = host_accepts - start;
+  endtask
+
+  // scrub_reserve: the patrol holds no more than its reserve and leaves the host share alone
+  task automatic test_scrub_reserve();
+    localparam int EDGES = 2500;
+    logic [31:0] control;
+    line_address_t pool[$];
+    int intervals[4];
+    int limits[2];
+    int baseline;
+    int accepted;
+    int crowd;
+
+    for (int i = 0; i < 500; i++) pool.push_back(random_address());
+    intervals = '{5, 4, 3, 6};
+    limits = '{HOST_ENTRIES, 3};
+    reg_read32(REG_MERGE_CTRL, control);
+    for (int pass = 0; pass < 2; pass++) begin
+      host_queue.delete();
+      drain();
+      reg_write32(REG_MERGE_CTRL, {control[31:7], 7'(limits[pass])});
+      occupancy_limit = limits[pass];
+      saturate_port(pool, EDGES, baseline);
+      $display("[%0d] scrub_reserve: occupancy limit %0d, patrol off: %0d writes accepted in %0d clk_host cycles", cycle,
+               limits[pass], baseline, EDGES);
+      for (int k = pass * 3; k < (pass == 0 ? 3 : 4); k++) begin
+        scrub_rd_crowd[0] = 0;
+        scrub_rd_crowd[1] = 0;
+        reg_write32(REG_SCRUB_CTRL, {24'(intervals[k]), 8'h01});
+        saturate_port(pool, EDGES, accepted);
+        reg_write32(REG_SCRUB_CTRL, 32'h0);
+        crowd = scrub_rd_crowd[0] > scrub_rd_crowd[1] ? scrub_rd_crowd[0] : scrub_rd_crowd[1];
+        $display("[%0d] scrub_reserve: occupancy limit %0d, patrol interval %0d: %0d writes accepted, at most %0d scrub reads held",
+                 cycle, limits[pass], intervals[k], accepted, crowd);
+        if (2 * accepted < baseline)
+          fail($sformatf("patrol at interval %0d cut host writes from %0d to %0d at occupancy limit %0d",
+                         intervals[k], baseline, accepted, limits[pass]));
+        if (crowd > MERGE_ENTRIES - limits[pass])
+          fail($sformatf("%0d scrub reads held at once against %0d entries above the host share",
+                         crowd, MERGE_ENTRIES - limits[pass]));
+      end
+    end
+    host_queue.delete();
+    drain();
+    reg_write32(REG_MERGE_CTRL, control);
+    occupancy_limit = 0;
+    check_dram("scrub_reserve");
+    check_status_clean("scrub_reserve");
+  endtask
+
+  // patrol_residency: host writes in the bank that the patrol walks, with most patrol lines corrected
+  task automatic test_patrol_residency();
+    line_address_t pool[$];
+    line_address_t a;
+    logic [31:0] position;
+    int lines_walked;
+    int start;
+
+    lines_walked = 360;
+    for (int i = 0; i < 80; i++) begin
+      a = '0;
+      a.row = 18'h100 + 18'(random_range(0, 3));
+      a.col = 7'(random32());
+      pool.push_back(a);
+    end
+    for (int i = 0; i < 40; i++) begin
+      a = '0;
+      a.row = 18'(random_range(0, 4));
+      a.col = 7'(random32());
+      pool.push_back(a);
+    end
+    for (int i = 0; i < 60; i++) pool.push_back(random_address());
+    u_dram0.set_first_read_errors(80);
+    u_dram1.set_first_read_errors(80);
+    reg_write32(REG_SCRUB_CTRL, {24'(random_range(30, 50)), 8'h01});
+    start = cycle;
+    position = 0;
+    while (int'(position) < lines_walked && cycle - start < 400 * lines_walked) begin
+      for (int i = 0; i < 200; i++) begin
+        if (random_range(0, 99) < 60 && host_queue.size() < 4) begin
+          a = pool[random_range(0, pool.size() - 1)];
+          host_write(random32() & 1, a, random_range(0, 4) == 0 ? 64'hFFFF_FFFF_FFFF_FFFF : random_partial(), random_line());
+        end
+        wait_host_edges(1);
+      end
+      reg_read32(REG_SCRUB_POS, position);
+    end
+    reg_write32(REG_SCRUB_CTRL, 32'h0);
+    $display("[%0d] patrol_residency: patrol at position %0d, %0d host writes accepted, %0d lines scrubbed", cycle,
+             position, host_accepts, scrub_seen.size());
+    if (int'(position) < lines_walked)
+      fail($sformatf("the patrol reached position %0d of %0d", position, lines_walked));
+    host_queue.delete();
+    drain();
+    u_dram0.set_first_read_errors(0);
+    u_dram1.set_first_read_errors(0);
+    check_dram("patrol_residency");
+    check_status_clean("patrol_residency");
+  endtask
+
+  // patrol_skip: the patrol reads every line of a bank that takes steady host writes to other rows
+  task automatic test_patrol_skip();
+    localparam int LINES = 64;
+    line_address_t a;
+    logic [31:0] position;
+    int start;
+    int missed;
+
+    reg_write32(REG_SCRUB_CTRL, {24'd100, 8'h01});
+    start = cycle;
+    position = 0;
+    while (int'(position) < LINES && cycle - start < 2 * 140 * LINES) begin
+      a = '0;
+      a.row = 18'h100 + 18'(random_range(0, 1));
+      a.col = 7'(random32());
+      host_write(random32() & 1, a, 64'hFF, random_line());
+      wait_host_edges(60);
+      reg_read32(REG_SCRUB_POS, position);
+    end
+    reg_write32(REG_SCRUB_CTRL, 32'h0);
+    missed = 0;
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int col = 0; col < LINES; col++) begin
+        a = '0;
+        a.col = 7'(col);
+        if (!scrub_seen.exists(line_key(sc, a))) begin
+          missed++;
+          if (missed <= 4) $display("patrol_skip: no scrub read of %s", key_text(line_key(sc, a)));
+        end
+      end
+    end
+    $display("[%0d] patrol_skip: patrol at position %0d, %0d of %0d lines without a scrub read", cycle, position, missed,
+             2 * LINES);
+    if (int'(position) < LINES) fail($sformatf("the patrol reached position %0d of %0d", position, LINES));
+    if (missed != 0) fail($sformatf("%0d of %0d patrol lines were skipped", missed, 2 * LINES));
+    drain();
+    check_dram("patrol_skip");
+    check_status_clean("patrol_skip");
+  endtask
+
   // Refresh postponed and pulled in, both modes, offers against deadlines
   task automatic refresh_phase(input string what, input offer_mode_t mode, input int intervals);
     logic [31:0] value;
@@ -2975,6 +3141,9 @@ module salatiga_rse_tb;
       "regs": test_regs();
       "resets": test_resets();
       "bank_rows": test_bank_rows();
+      "scrub_reserve": test_scrub_reserve();
+      "patrol_residency": test_patrol_residency();
+      "patrol_skip": test_patrol_skip();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3043,6 +3212,7 @@ module salatiga_rse_tb;
       last_accept_in_window[sc] = 0;
       occupancy_max[sc] = 0;
       occupied[sc] = 0;
+      scrub_rd_crowd[sc] = 0;
     end
     window_open = 0;
     window_start = 0;
