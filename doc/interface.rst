@@ -246,14 +246,15 @@ Ready
 subchannel can take no more. It is 1 only when all of these hold:
 
 * in each subchannel, the entries below the occupancy limit (``MERGE_CTRL``)
-  exceed the writes in the host pipeline, counting the one that could be
-  accepted
-* in each subchannel, the entries in use plus the writes in the host pipeline
-  are fewer than 1.5 times the lines that the subchannel wrote to DRAM in the
-  last window of 128 clk_host cycles, or fewer than 8
+  exceed the host writes in entries and in the host pipeline, counting the
+  one that could be accepted. Entries held by the patrol are not counted
+* in each subchannel, the entries that host writes use plus the writes in the
+  host pipeline are fewer than 1.5 times the lines that the subchannel wrote
+  to DRAM in the last window of 128 clk_host cycles, or fewer than 8
 * while ``MERGE_CTRL`` bank rows is not 0: no bank of either subchannel holds
-  lines of more rows than bank rows, counting the entries in use and the
-  writes in the pipeline, and, in the cycle after a cycle with ready = 1, no
+  lines of more rows than bank rows, counting the entries in use, the writes
+  in the pipeline and a scrub line that waits for its entry (see `Patrol
+  scrub`_), and, in the cycle after a cycle with ready = 1, no
   more than bank rows − 1 rows. The write that may have been accepted in that
   cycle is not decoded yet and could go to any bank. At the reset value 1 the
   port therefore takes at most one request every two cycles while any line is
@@ -744,16 +745,20 @@ Patrol scrub
 ------------
 
 With ``SCRUB_CTRL[0]`` = 1, each subchannel asks for one scrub read every
-interval. The patrol position is a counter in the order of ``SCRUB_POS``,
+interval, or as soon as the last line is answered where that takes longer.
+The patrol position is a counter in the order of ``SCRUB_POS``,
 {rank, bank, row, col}, so col advances fastest. It advances by one for every
 request, also when the line is skipped. Both subchannels walk in step, and
 ``SCRUB_POS`` shows the position of sc0.
 
 A line is skipped when it has a merge entry or a host write in the pipeline,
-or when no reserved entry or queue credit is free. It may also be skipped when
-a host write to another line is being allocated in the same cycle.
-Otherwise an entry is reserved and a scrub RD is queued, at the lowest
-priority.
+or when no reserved entry or queue credit is free. The request waits while
+the merge buffer holds a line of another row of the same bank, host or scrub,
+or while a host write is being allocated. A waiting line counts as a row of
+its bank for ``host_req_ready``, so no further row of that bank is admitted
+before it. Otherwise an entry is reserved and a scrub RD is queued, at the
+lowest priority. The scrub line then holds its bank like a host line until
+its entry is released.
 
 * Clean line: the entry is released, nothing is written.
 * Corrected line: logged, counted, and written back in full with one WR,

@@ -323,8 +323,9 @@ allocation the whole mask word is written (the byte enables, under a full
 mask), so a reused entry never keeps an older mask.
 
 ``host_req_ready`` is registered. It is 1 only while, in each subchannel, the
-entries in use plus the writes at the port and in H1 to H3 are fewer than the
-smaller of the occupancy limit and MERGE_ENTRIES less the scrub reserve. The
+entries that host writes use plus the writes at the port and in H1 to H3 are
+fewer than the smaller of the occupancy limit and MERGE_ENTRIES less the scrub
+reserve. The patrol claims only entries above that share. The
 port counts as a write whenever ready is 1, since its subchannel is unknown
 before H0. Ready is also 0 in the cycle after a return is announced (R1), so
 that no host write is in H3 when that return writes the macros. Two more
@@ -422,6 +423,9 @@ Scrub ordering
 
 * A scrub read is issued only for a line with no merge entry and no host write
   in H1 or H2, and only when a reserved entry and a credit are free.
+* The scrubber holds its request until the buffer answers. The claim waits
+  while an entry or a write in H1 or H2 holds another row of its bank (see
+  `Bank admission`_).
 * The scrub line is compared at H1. A host write to it while it is in SCRUB
   cancels the write-back, and the host write allocates its own entry.
 * A corrected scrub line is written back through its reserved entry like an
@@ -783,8 +787,9 @@ for tREFSBRD, so engine lines waited about 350 clk_host cycles.
 
 The drain picks the oldest entry of its class, forms rank batches of 16
 lines, drops the merge hold while the buffer is at its occupancy limit, and
-holds a line's bank from its request to its stage read against open entries
-for another row of that bank. No WR then has to reopen its row.
+holds a line's bank from its request, or a scrub line's from its claim, to
+its stage read against open entries for another row of that bank. No WR then
+has to reopen its row.
 
 With the bank admission rule at its reset value of 1 (see `Residency and
 occupancy`_), the bench measures 11.4 to 12.6 clk_host cycles per partial
@@ -828,11 +833,16 @@ lines of two rows. A row counts from the allocation of its first line to the
 stage read of its last. Lines of the row that a line finds are not counted
 against it, since they need no row change.
 
-A scrub claim waits while a host line that has had its RMW read, or has been
-selected for it, holds another row of the claim's bank. A scrub read there
-would close the line's row between its read and its WR, so that the WR opens
-the row again; in the scrub run at seed 4 this made host writes that follow
-the patrol wait up to 322.5 cycles (run r21).
+The patrol takes part in the rule as a host line does. A scrub claim waits
+while any entry, host or scrub, or a write in H1 or H2 holds another row of
+its bank, so its reads never run ahead of a waiting line and never close a
+row between a line's RMW read and its WR. While it waits the request counts
+as a row of its bank, so no further row is admitted there and the wait ends
+once the lines already in the bank are written. From its claim the scrub line
+holds its bank against the drain until it is released or written back. At
+bank rows 1 a host line therefore finds a host row or the patrol's row ahead
+of it, never both, and the patrol's row costs what a host row costs (RD, then
+the write-back of a corrected line).
 
 Bound at bank rows 1, in clk_dfi cycles with the timing registers' values:
 
@@ -845,7 +855,8 @@ one same-bank refresh                             143   tRFCsb; at most one, sin
                                                         once in 2,145 cycles and
                                                         never while its line is
                                                         queued unless urgent
-one other row ahead                               142   ACT to ACT
+one other row ahead                               142   ACT to ACT, a host
+                                                        or a scrub row
 the line itself                                   66    ACT to RD 20, RD to WR 46
 data-bus waits of the two reads                   64    tWTR_L after another
                                                         bank's WR, twice *(est.)*

@@ -5,7 +5,7 @@ from pyosys import libyosys as ys
 FLOP_TYPES = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe", "$aldff", "$aldffe",
               "$dffsr", "$dffsre"}
 ENTRIES = 12
-LINES = ENTRIES + 2
+LINES = ENTRIES + 3
 MITER_SOURCE = "rse_merge_buffer_miter.sv"
 
 out_path, new_source = sys.argv[-2], sys.argv[-1]

@@ -128,6 +128,7 @@ module rse_merge_buffer
   logic [N-1:0] ent_open;
   logic [N-1:0] ent_complete;
   logic [N-1:0] ent_scrub;
+  logic [N-1:0] ent_patrol;
   logic [N-1:0] ent_full;
   logic [N-1:0] ent_urgent;
   logic [N-1:0] ent_aged;
@@ -520,6 +521,7 @@ module rse_merge_buffer
       .is_open(ent_open[i]),
       .is_complete(ent_complete[i]),
       .is_scrub(ent_scrub[i]),
+      .patrol(ent_patrol[i]),
       .full(ent_full[i]),
       .urgent(ent_urgent[i]),
       .aged(ent_aged[i]),
@@ -558,11 +560,12 @@ module rse_merge_buffer
   // BANK ADMISSION
   // Every line in a bank waits for the row changes of the lines ahead of it there, about
   // 71 clk_host cycles each, so the port admits no write that could find more than
-  // MERGE_CTRL bank rows (0: no limit) other rows of its bank in the buffer or in H1 and H2.
+  // MERGE_CTRL bank rows (0: no limit) other rows of its bank in the buffer, in H1 and H2 or
+  // in a waiting scrub request.
   // A write on the port while ready is high is not decoded yet and may go to any bank, so
   // ready stays high only while no bank holds more than bank rows - 1 rows, and opens
   // again one cycle later once no bank holds more than bank rows.
-  localparam int M = N + 2;
+  localparam int M = N + 3;
   localparam int RW = $clog2(M + 1);
   logic [M-1:0] adm_valid;
   logic [M-1:0][5:0] adm_bank;
@@ -579,6 +582,8 @@ module rse_merge_buffer
   logic bank_room;
   logic [RW-1:0] row_limit;
   logic [N-1:0] reserving;
+  logic scrub_ask;                             // request not answered yet
+  logic scrub_busy;                            // line in the buffer or at H1
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -592,6 +597,9 @@ module rse_merge_buffer
     adm_valid[N+1] = h2_valid & h2_write;
     adm_bank[N+1] = h2_line[30:25];
     adm_row[N+1] = h2_line[24:7];
+    adm_valid[N+2] = scrub_ask & ~scrub_busy;
+    adm_bank[N+2] = scrub_req_addr[30:25];
+    adm_row[N+2] = scrub_req_addr[24:7];
   end
 
   // Two entries are compared when either of them loads its tag, and the result is held, so
@@ -633,6 +641,9 @@ module rse_merge_buffer
 
         assign same_bank[i][j] = bank_equal;
         assign same_row[i][j] = row_equal;
+      end else if (j == N + 2 && i < N) begin : g_scrub
+        assign same_bank[i][j] = scrub_same_bank[i];
+        assign same_row[i][j] = scrub_same_row[i];
       end else if (j > i) begin : g_upper
         assign same_bank[i][j] = (adm_bank[i] == adm_bank[j]);
         assign same_row[i][j] = (adm_row[i] == adm_row[j]);
@@ -698,18 +709,25 @@ module rse_merge_buffer
   logic [7:0] reserve_limit;
   logic [7:0] limit;
   logic [7:0] committed;
+  logic [6:0] patrol_used;                     // entries claimed by the scrubber
+  logic patrol_staged;
+
+  assign patrol_staged = |(stage_vec & ent_patrol);
 
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
       occupancy <= '0;
+      patrol_used <= '0;
     end else begin
       occupancy <= occupancy + 7'(do_alloc | claim_now) - 7'(stage_valid) - 7'(wb_drop);
+      patrol_used <= patrol_used + 7'(claim_now) - 7'(patrol_staged) - 7'(wb_drop);
     end
   end
 
+  // Host writes are held to their own share, whatever the patrol holds
   assign reserve_limit = 8'(N) - 8'(scrub_reserve);
   assign limit = (8'(occupancy_limit) < reserve_limit) ? 8'(occupancy_limit) : reserve_limit;
-  assign committed = 8'(occupancy) + 8'(inflight_writes);
+  assign committed = 8'(occupancy) - 8'(patrol_used) + 8'(inflight_writes);
   assign accept_ok = (committed < limit) & (committed < rate_limit) & bank_room;
 
   always_ff @(posedge clk_host) begin
@@ -721,26 +739,32 @@ module rse_merge_buffer
   end
 
   // SCRUB CLAIM
-  logic scrub_conflict;
+  logic scrub_held;
+  logic scrub_wait;
   logic scrub_room;
-
-  // A scrub read to another row of a bank that a host line holds would close the line's row
-  // between its RMW read and its WR, so the claim waits for the line's stage read.
   logic [N-1:0] scrub_bank_held;
 
-  assign scrub_bank_held = reserving & scrub_same_bank & ~scrub_same_row;
+  // The request stays up until it is answered, and the cycle of the answer does not ask again
+  assign scrub_ask = scrub_req_valid & ~scrub_req_done;
+  assign scrub_busy = (|(scrub_match & ~ent_free)) | (h1_write_valid & (h1_line == scrub_req_addr));
 
-  assign scrub_conflict = (|(scrub_match & ~ent_free)) | do_alloc | (h1_write_valid & (h1_line == scrub_req_addr))
-                        | (|scrub_bank_held);
-  assign scrub_room = (committed + 8'(accept_ok)) < 8'(N);
-  assign claim_now = scrub_req_valid & ~scrub_conflict & scrub_room & credit_ok & (|ent_free);
+  // The claim waits while any line of another row of its bank is pending, host or scrub, so
+  // that its read neither runs ahead of a waiting line nor closes a row between a line's RMW
+  // read and its WR. Meanwhile the request counts as a row in the bank admission rule, which
+  // keeps further rows out of the bank until the claim is made.
+  assign scrub_bank_held = ~ent_free & scrub_same_bank & ~scrub_same_row;
+  assign scrub_held = (|scrub_bank_held)
+                    | (h1_write_valid & (h1_line[30:25] == scrub_req_addr[30:25]) & (h1_line[24:7] != scrub_req_addr[24:7]));
+  assign scrub_wait = scrub_held | do_alloc;
+  assign scrub_room = (8'(patrol_used) < (8'(N) - limit)) & credit_ok & (|ent_free);
+  assign claim_now = scrub_ask & ~scrub_busy & ~scrub_wait & scrub_room;
 
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
       scrub_req_done <= 1'b0;
       scrub_req_taken <= 1'b0;
     end else begin
-      scrub_req_done <= scrub_req_valid;
+      scrub_req_done <= scrub_ask & (scrub_busy | ~scrub_wait);
       scrub_req_taken <= claim_now;
     end
   end
@@ -768,10 +792,9 @@ module rse_merge_buffer
 
   // A line holds its bank from its request to its stage read, and no open entry
   // for another row of that bank drains until then. Another row opened between a
-  // line's RMW read and its WR would make the WR open the row again. Scrub reads
-  // do not hold the bank, because the patrol claims one line after another and
-  // would keep host lines of the bank waiting without limit.
-  assign reserving = (~ent_free & ~ent_open & ~ent_scrub) | sel_mask;
+  // line's RMW read and its WR would make the WR open the row again. A scrub line
+  // holds its bank from its claim.
+  assign reserving = (~ent_free & ~ent_open) | sel_mask;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin

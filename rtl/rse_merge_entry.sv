@@ -40,6 +40,7 @@ module rse_merge_entry #(
   output logic is_open,
   output logic is_complete,
   output logic is_scrub,
+  output logic patrol,                         // claimed by the scrubber, until freed
   output logic full,
   output logic urgent,
   output logic aged,
@@ -103,6 +104,12 @@ module rse_merge_entry #(
   end
 
   // FLAGS
+  always_ff @(posedge clk) begin
+    if (load) begin
+      patrol <= claim;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       blocked <= new_blocked & alloc;

@@ -17,14 +17,13 @@ module rse_scrub (
   logic [23:0] elapsed;
   logic due;
   logic fire;
-  logic request;
   logic [1:0] outstanding;
   logic advance;
 
   // INTERVAL
   // Counting up and comparing lets a new interval take effect at once.
   assign due = elapsed >= interval;
-  assign fire = enable & due & ~request & (outstanding == 2'b00);
+  assign fire = enable & due & (outstanding == 2'b00);
 
   always_ff @(posedge clk_host) begin
     if (!enable || fire) begin
@@ -35,18 +34,19 @@ module rse_scrub (
   end
 
   // REQUEST AND ANSWERS
-  // A line that the merge buffer declines is skipped like a finished one.
+  // Each request stays up until its merge buffer answers, which it does once the line is
+  // claimed or skipped. A line that the merge buffer declines is skipped like a finished one.
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
-      request <= 1'b0;
       outstanding <= 2'b00;
+    end else if (fire) begin
+      outstanding <= 2'b11;
     end else begin
-      request <= fire;
-      outstanding <= request ? 2'b11 : outstanding & ~scrub_req_done;
+      outstanding <= outstanding & ~scrub_req_done;
     end
   end
 
-  assign scrub_req_valid = {2{request}};
+  assign scrub_req_valid = outstanding;
   assign scrub_req_addr = position;
 
   // PATROL POSITION
