@@ -2079,7 +2079,7 @@ module salatiga_rse_tb;
     cancelled = 0;
     after_write_back = 0;
 
-    // A line may be skipped while a host write to another line is allocated
+    // A line may be skipped while a host write to it is in the pipeline or no reserved entry is free
     foreach (scrub_chase[key]) begin
       if (!scrub_read_at.exists(key)) continue;
       else if (line_writes[key].size() >= 2) after_write_back++;
