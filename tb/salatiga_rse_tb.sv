@@ -9,6 +9,7 @@ module salatiga_rse_tb;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int WORKLOAD_LIMIT = 50;            // occupancy limit for a drain batch of 16 lines
   localparam int RESIDENCY_BOUND = 256;          // clk_host cycles from acceptance to the WR
+  localparam int PREPARED_LINES = 600;
 `ifdef RSE_MERGE_ENTRIES
   localparam int MERGE_ENTRIES = `RSE_MERGE_ENTRIES;
 `else
@@ -355,6 +356,8 @@ module salatiga_rse_tb;
   logic [7:0] hog_deadline;
   int must_grant[2];                             // cycle of a slot whose offer must be granted, else -1
   int refresh_prepared[2][2];                    // bank index held by a prepared refresh, 4 for all banks, -1 none
+  int refresh_prepared_at[2][2];                 // cycle of the PREsb or PREab that prepared it
+  int refresh_preparations[2];
   int offer_legal_early[2];
   int legal_now[2];
   int legal_next[2];
@@ -1230,6 +1233,16 @@ module salatiga_rse_tb;
                      urgent_seen[sc][issued.rank]));
   endfunction
 
+  // No ACT, from the engine or an offer, to a bank that a refresh has prepared until that refresh
+  function automatic void check_prepared_act(input int sc, input command_record_t issued);
+    int prepared;
+    if (!issued.valid || issued.command != COMMAND_ACT) return;
+    prepared = refresh_prepared[sc][issued.rank];
+    if (prepared == 4 || prepared == int'(issued.bank[1:0]))
+      fail($sformatf("sc%0d ACT rank %0d bank %0d with its refresh prepared by the %s of cycle %0d and not yet issued",
+                     sc, issued.rank, issued.bank, prepared == 4 ? "PREab" : "PREsb", refresh_prepared_at[sc][issued.rank]));
+  endfunction
+
   function automatic void refresh_seen(input int sc, input dram_event_t e);
     bit r;
     r = e.address.rank;
@@ -1369,7 +1382,8 @@ module salatiga_rse_tb;
           (refresh_prepared[sc][offers[sc][1].rank] == 4 ||
            refresh_prepared[sc][offers[sc][1].rank] == int'(offers[sc][1].bank[1:0])))
         urgent = 1'b1;
-      if (dfi_in_reset()) begin
+      if (!dfi_in_reset()) check_prepared_act(sc, issued);
+      if (dfi_in_reset() || !timing.refresh_enable) begin
         refresh_prepared[sc][0] = -1;
         refresh_prepared[sc][1] = -1;
       end else if (issued.valid) begin
@@ -1379,6 +1393,10 @@ module salatiga_rse_tb;
           COMMAND_REFSB, COMMAND_REFAB: refresh_prepared[sc][issued.rank] = -1;
           default: ;
         endcase
+        if (issued.command == COMMAND_PRESB || issued.command == COMMAND_PREAB) begin
+          refresh_prepared_at[sc][issued.rank] = cycle;
+          refresh_preparations[sc]++;
+        end
       end
       must_grant[sc] = (offers[sc][1].valid && !issued.valid && legal_now[sc] == 1 && offer_legal_early[sc] == 1 &&
                         !masked && !urgent && checks_armed && !dfi_in_reset() && cycle - dfi_reset_rise > 16) ?
@@ -2562,6 +2580,24 @@ module salatiga_rse_tb;
     check_status_clean("refresh");
   endtask
 
+  // Writes to every bank of sc0 rank 0, half of them full, one waiting at the port in every cycle. Lines
+  // that arrive after an owed refresh has issued its PREsb want the banks that it prepared.
+  task automatic test_refresh_prepared();
+    line_address_t a;
+    for (int i = 0; i < PREPARED_LINES; i++) begin
+      a = random_address();
+      a.rank = 0;
+      host_write(0, a, (random32() & 1) ? 64'hFFFF_FFFF_FFFF_FFFF : random_partial(), random_line());
+    end
+    wait_host_sent();
+    drain();
+    $display("[%0d] refresh preparation: %0d PREsb or PREab on sc0, %0d on sc1", cycle, refresh_preparations[0],
+             refresh_preparations[1]);
+    if (refresh_preparations[0] == 0) fail("refresh preparation: sc0 refresh never precharged a bank");
+    check_dram("refresh preparation");
+    check_status_clean("refresh preparation");
+  endtask
+
   // The reset occupancy limit fills every host entry, and smaller limits stand in for smaller buffers
   task automatic test_full();
     logic [31:0] control;
@@ -2975,6 +3011,7 @@ module salatiga_rse_tb;
       "regs": test_regs();
       "resets": test_resets();
       "bank_rows": test_bank_rows();
+      "refresh_prepared": test_refresh_prepared();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3079,9 +3116,11 @@ module salatiga_rse_tb;
     for (int sc = 0; sc < 2; sc++) begin
       must_grant[sc] = -1;
       offer_legal_early[sc] = 0;
+      refresh_preparations[sc] = 0;
       stream_ranks[sc] = 0;
       for (int r = 0; r < 2; r++) begin
         refresh_prepared[sc][r] = -1;
+        refresh_prepared_at[sc][r] = -1;
         urgent_seen[sc][r] = -1;
         urgent_start[sc][r] = -1;
         last_refresh[sc][r] = -1000000;
