@@ -522,12 +522,14 @@ then be 2145, which is its reset value; for all-bank refresh software writes
 or pulled in. A refresh is pulled in only while the rank has no queued engine
 request. An owed refresh that is not urgent takes at most one refresh (one
 REFab or one set of REFsb) between engine RD or WR commands to the rank, and
-neither kind precharges or refreshes a bank that a queued line or a due WR
-still needs. A refresh is urgent when four are postponed, and then outranks
-every other source. When both ranks are urgent, the rank that became urgent
-first is refreshed first. The banks that a refresh needs are precharged by the
-engine (PREsb for REFsb, PREab for REFab) and reported like any other command.
-``REFRESH1.enable`` = 0 stops refresh.
+neither kind starts on a bank that a queued line or a due WR still needs. A
+refresh is urgent when four are postponed, and then outranks every other
+source. When both ranks are urgent, the rank that became urgent first is
+refreshed first. The banks that a refresh needs are precharged by the engine
+(PREsb for REFsb, PREab for REFab) and reported like any other command. The
+REF of those banks follows as soon as DDR5 allows it, even when lines for them
+have been queued since the precharge. ``REFRESH1.enable`` = 0 stops refresh
+and releases banks that a refresh has prepared.
 
 Register port
 =============

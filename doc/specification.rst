@@ -462,8 +462,11 @@ and, after a RD or WR, every RD and WR of the subchannel. While a rank's
 refresh is urgent, every offer and engine command to that rank is held, so
 neither ACTs nor CAS commands can keep restarting tRAS, tRTP or tWRPRE, and
 the rank that became urgent first is refreshed first (see the slot-pipeline
-model). The slot report leaves
-one cycle later from a copy of the grant register near the north pins.
+model). From its PREsb or PREab to its REF, a refresh keeps the prepared bank
+index of the rank (every bank after PREab) in a register, which masks ACT
+offers to those banks and the queue's ACT ready bits, so they stay closed for
+the REF. The slot report leaves one cycle later from a copy of the grant
+register near the north pins.
 
 Gearbox
 -------
@@ -777,9 +780,11 @@ partial writes per rank the bound is 4.375.
 Refresh shares the rank with the engine. A refresh is pulled in only while
 its rank has no queued request, and an owed refresh takes one REFsb set
 between engine CAS commands of the rank, on bank indices that no queued line
-and no due WR needs. Refresh pulled in whenever the banks were ready used to
-send up to 20 REFsb to one rank back to back, each holding the rank's ACTs
-for tREFSBRD, so engine lines waited about 350 clk_host cycles.
+and no due WR needs. Once precharged, those banks take no ACT before their
+REF, which goes as soon as it is ready. Refresh pulled in whenever the banks
+were ready used to send up to 20 REFsb to one rank back to back, each holding
+the rank's ACTs for tREFSBRD, so engine lines waited about 350 clk_host
+cycles.
 
 The drain picks the oldest entry of its class, forms rank batches of 16
 lines, drops the merge hold while the buffer is at its occupancy limit, and

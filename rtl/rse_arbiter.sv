@@ -27,6 +27,7 @@ module rse_arbiter
   input  logic [15:0] act_window,
   input  logic [15:0] rd_window,
   input  logic [1:0] hold,                     // per rank, urgent refresh
+  input  logic [1:0][3:0] prepared,            // per rank and bank index, held for a REF
   input  logic rd_full,
 
   output slot_cmd_t grant,                     // command on the DFI outputs this cycle
@@ -64,7 +65,8 @@ module rse_arbiter
 
   always_comb begin
     case (offer_cmd)
-      OFFER_ACT: offer_ready = act_ok[offer_index] & act_window[offer_group];
+      OFFER_ACT: offer_ready = act_ok[offer_index] & act_window[offer_group]
+                             & ~prepared[offer_rank][offer_bank[1:0]];
       OFFER_RD: offer_ready = cas_ok[offer_index] & rd_window[offer_group] & ~rd_full;
       OFFER_PRE: offer_ready = pre_ok[offer_index];
       default: offer_ready = 1'b0;

@@ -25,6 +25,7 @@ module rse_cmd_queue
   input  logic [15:0] early_rd_window,
   input  logic [15:0] early_wr_window,
   input  logic [1:0] hold,                     // per rank, urgent refresh
+  input  logic [1:0][3:0] prepared,            // per rank and bank index, held for a REF
   input  logic rd_full,
 
   output slot_cmd_t pick,                      // engine candidate for the next slot
@@ -245,9 +246,14 @@ module rse_cmd_queue
   // which adds two cycles to tRCD and tRP of engine commands only.
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] is_write;
+  logic [63:0] act_free;
   logic [63:0] prep_ok;
 
-  assign prep_ok = act_ok | pre_ok;
+  for (genvar b = 0; b < 64; b++) begin : g_act_free
+    assign act_free[b] = act_ok[b] & ~prepared[b / 32][b % 4];
+  end
+
+  assign prep_ok = act_free | pre_ok;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
     logic [5:0] bank_index;

@@ -99,6 +99,7 @@ module rse_dfi_channel
   logic [15:0] rd_window;
   logic [1:0] refresh_window;
   logic [1:0] refresh_hold;
+  logic [1:0][3:0] refresh_prepared;
   logic [1:0] rank_waiting;
   logic [63:0] bank_wanted;
   logic rd_full;
@@ -141,6 +142,7 @@ module rse_dfi_channel
     .bank_wanted(bank_wanted),
     .request(refresh_request),
     .hold(refresh_hold),
+    .prepared(refresh_prepared),
     .postponed(postponed)
   );
 
@@ -163,6 +165,7 @@ module rse_dfi_channel
     .early_rd_window(early_rd_window),
     .early_wr_window(early_wr_window),
     .hold(refresh_hold),
+    .prepared(refresh_prepared),
     .rd_full(rd_full),
     .pick(pick),
     .rank_waiting(rank_waiting),
@@ -189,6 +192,7 @@ module rse_dfi_channel
     .act_window(act_window),
     .rd_window(rd_window),
     .hold(refresh_hold),
+    .prepared(refresh_prepared),
     .rd_full(rd_full),
     .grant(slot_grant),
     .command_next(command_next)

@@ -15,6 +15,7 @@ module rse_refresh
   input  logic [63:0] bank_wanted,
   output slot_cmd_t request,                   // refresh or precharge for the next slot
   output logic [1:0] hold,                     // per rank, urgent: other commands held
+  output logic [1:0][3:0] prepared,            // per rank and bank index, precharged for a REF not yet issued
   output logic [1:0][3:0] postponed            // signed, positive when postponed
 );
 
@@ -43,6 +44,7 @@ module rse_refresh
     logic [7:0] group_open;
     logic [7:0] group_act_ok;
     logic [7:0] group_pre_ok;
+    logic all_banks;
     logic ref_ready;
     logic pre_ready;
     logic busy;
@@ -96,7 +98,24 @@ module rse_refresh
     assign urgent = credit >= LIMIT;
     assign owed = credit > 4'sd0;
 
+    // PREPARED BANKS
+    always_ff @(posedge clk_dfi) begin
+      if (rst_dfi | ~timing.refresh_enable) begin
+        prepared[r] <= '0;
+      end else if (grant.valid & (grant.source == SOURCE_REFRESH) & (grant.request.rank == 1'(r))) begin
+        case (grant.cmd)
+          CMD_PRESB: prepared[r] <= 4'b0001 << grant.request.bank[1:0];
+          CMD_PREAB: prepared[r] <= 4'b1111;
+          CMD_REFSB, CMD_REFAB: prepared[r] <= '0;
+          default: ;
+        endcase
+      end
+    end
+
     // READINESS
+    // A prepared refresh keeps the kind of its precharge.
+    assign all_banks = (|prepared[r]) ? (&prepared[r]) : ~timing.same_bank;
+
     for (genvar g = 0; g < 8; g++) begin : g_group
       assign group_open[g] = rank_open[4*g+index[r]];
       assign group_act_ok[g] = rank_act_ok[4*g+index[r]];
@@ -105,14 +124,14 @@ module rse_refresh
     end
 
     always_comb begin
-      if (timing.same_bank) begin
-        ref_ready = (&group_act_ok) & refresh_window[r];
-        pre_ready = (&(~group_open | group_pre_ok)) & (|group_open);
-        banks_free = ~|group_wanted;
-      end else begin
+      if (all_banks) begin
         ref_ready = (&rank_act_ok) & refresh_window[r];
         pre_ready = (&(~rank_open | rank_pre_ok)) & (|rank_open);
         banks_free = ~|rank_wanted;
+      end else begin
+        ref_ready = (&group_act_ok) & refresh_window[r];
+        pre_ready = (&(~group_open | group_pre_ok)) & (|group_open);
+        banks_free = ~|group_wanted;
       end
     end
 
@@ -140,16 +159,20 @@ module rse_refresh
     // one holds the rank, so postponement is spent before the traffic waits.
     // Ready bits do not show the command on the bus yet, and the request on
     // the arbiter may be granted now, so neither leaves room for another.
+    // Once prepared, the REF goes as soon as it is ready, because lines that
+    // want the prepared banks cannot activate them before it.
     assign busy = request.valid | (grant.valid & (grant.request.rank == 1'(r)));
-    assign candidate[r] = timing.refresh_enable & ~busy & allowed & (urgent | banks_free)
-                        & (credit > PULL_LIMIT) & (ref_ready | ((urgent | owed) & pre_ready));
+    assign candidate[r] = timing.refresh_enable & ~busy
+                        & ((|prepared[r]) ? ref_ready
+                                          : allowed & (urgent | banks_free) & (credit > PULL_LIMIT)
+                                            & (ref_ready | ((urgent | owed) & pre_ready)));
     assign candidate_urgent[r] = urgent;
 
     always_comb begin
-      if (timing.same_bank) begin
-        candidate_cmd[r] = ref_ready ? CMD_REFSB : CMD_PRESB;
-      end else begin
+      if (all_banks) begin
         candidate_cmd[r] = ref_ready ? CMD_REFAB : CMD_PREAB;
+      end else begin
+        candidate_cmd[r] = ref_ready ? CMD_REFSB : CMD_PRESB;
       end
     end
 
