@@ -10,6 +10,7 @@ module salatiga_rse_tb;
   localparam int WORKLOAD_LIMIT = 50;            // occupancy limit for a drain batch of 16 lines
   localparam int RESIDENCY_BOUND = 256;          // clk_host cycles from acceptance to the WR
   localparam int PREPARED_LINES = 600;
+  localparam int URGENT_RUN = 20000;             // clk_dfi cycles of offers
 `ifdef RSE_MERGE_ENTRIES
   localparam int MERGE_ENTRIES = `RSE_MERGE_ENTRIES;
 `else
@@ -332,7 +333,8 @@ module salatiga_rse_tb;
     OFFERS_HOG,
     OFFERS_SCRIPT,
     OFFERS_ACT_STREAM,
-    OFFERS_CAS_STREAM
+    OFFERS_CAS_STREAM,
+    OFFERS_STEADY
   } offer_mode_t;
 
   typedef struct {
@@ -358,6 +360,8 @@ module salatiga_rse_tb;
   int refresh_prepared[2][2];                    // bank index held by a prepared refresh, 4 for all banks, -1 none
   int refresh_prepared_at[2][2];                 // cycle of the PREsb or PREab that prepared it
   int refresh_preparations[2];
+  int refresh_end_at[2][2];                      // last REFab or REFsb of bank index 3
+  int refresh_end_offers;                        // offers two slots after it that must be granted in an empty slot
   int offer_legal_early[2];
   int legal_now[2];
   int legal_next[2];
@@ -1170,6 +1174,22 @@ module salatiga_rse_tb;
     return o;
   endfunction
 
+  // Deadline 0 or 1 and legal in its slot and the slot before. It goes to the other rank than the offer
+  // before, and is no RD after a RD, so that the one-cycle mask does not refuse it after that offer.
+  function automatic offer_t steady_offer(input int sc);
+    offer_t o;
+    offer_t first;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      o = legal_offer(sc, 8'(random_range(0, 1)));
+      if (attempt == 0) first = o;
+      if (offer_legal(sc, o, cycle + 1) == 1 && offer_legal(sc, o, cycle + 2) == 1 &&
+          !(offers[sc][1].valid && (o.rank == offers[sc][1].rank ||
+                                    (o.command == 2'd1 && offers[sc][1].command == 2'd1))))
+        return o;
+    end
+    return first;
+  endfunction
+
   function automatic offer_t make_offer(input int sc);
     offer_t o;
     int r;
@@ -1189,6 +1209,7 @@ module salatiga_rse_tb;
     end
     if (offer_mode == OFFERS_ACT_STREAM || offer_mode == OFFERS_CAS_STREAM) return stream_offer(sc);
     if (offer_mode == OFFERS_HOG) return legal_offer(sc, hog_deadline);
+    if (offer_mode == OFFERS_STEADY) return steady_offer(sc);
     if (random_range(0, 99) >= offer_percent) return o;
     if (random_range(0, 1) == 0) return legal_offer(sc, 8'(random32()));
     r = random32() & 1;
@@ -1365,6 +1386,7 @@ module salatiga_rse_tb;
       command_record_t previous;
       bit masked;
       bit urgent;
+      bit eligible;
       issued = (sc == 0) ? u_dram0.last_command : u_dram1.last_command;
       previous = command_last[sc];
       check_urgent_hold(sc, issued);
@@ -1398,9 +1420,13 @@ module salatiga_rse_tb;
           refresh_preparations[sc]++;
         end
       end
-      must_grant[sc] = (offers[sc][1].valid && !issued.valid && legal_now[sc] == 1 && offer_legal_early[sc] == 1 &&
-                        !masked && !urgent && checks_armed && !dfi_in_reset() && cycle - dfi_reset_rise > 16) ?
-                       cycle : -1;
+      eligible = offers[sc][1].valid && legal_now[sc] == 1 && offer_legal_early[sc] == 1 && !masked && !urgent &&
+                 checks_armed && !dfi_in_reset() && cycle - dfi_reset_rise > 16;
+      must_grant[sc] = (eligible && !issued.valid) ? cycle : -1;
+      if (eligible && refresh_end_at[sc][offers[sc][1].rank] == cycle - 2) refresh_end_offers++;
+      if (issued.valid && (issued.command == COMMAND_REFAB ||
+                           (issued.command == COMMAND_REFSB && issued.bank[1:0] == 2'd3)))
+        refresh_end_at[sc][issued.rank] = cycle;
       offer_legal_early[sc] = legal_next[sc];
     end
     command_last[0] = u_dram0.last_command;
@@ -2598,6 +2624,30 @@ module salatiga_rse_tb;
     check_status_clean("refresh preparation");
   endtask
 
+  // Offers of deadline 0 or 1 in every slot keep the engine from its CAS commands while host writes keep lines
+  // queued, so refresh is postponed until it is urgent. From the second slot after the REF that ends an urgent
+  // refresh, an offer to its rank must be granted in an empty slot.
+  task automatic test_urgent_offer();
+    line_address_t pool[$];
+    int start;
+    for (int i = 0; i < 40; i++) pool.push_back(random_address());
+    offer_mode = OFFERS_STEADY;
+    start = cycle;
+    while (cycle - start < URGENT_RUN) begin
+      if (host_queue.size() < 4)
+        host_write(random32() & 1, pool[random_range(0, pool.size() - 1)], random_partial(), random_line());
+      wait_cycles(4);
+    end
+    offer_mode = OFFERS_NONE;
+    host_queue.delete();
+    report_postponed("urgent offer");
+    $display("[%0d] urgent offer: %0d offers in the second slot after a REFab or the REFsb of index 3 to their rank, which must be granted if the slot is empty",
+             cycle, refresh_end_offers);
+    drain();
+    check_dram("urgent offer");
+    check_status_clean("urgent offer");
+  endtask
+
   // The reset occupancy limit fills every host entry, and smaller limits stand in for smaller buffers
   task automatic test_full();
     logic [31:0] control;
@@ -2995,6 +3045,7 @@ module salatiga_rse_tb;
     case (test_name)
       "refresh": residency_exemption = "offers with deadline 1 take every slot and starve the engine by design";
       "resets": residency_exemption = "resets in mid-traffic drop or poison accepted writes and restart the drain";
+      "urgent_offer": residency_exemption = "offers with deadline 0 or 1 take every slot and starve the engine by design";
       default: ;
     endcase
     if (residency_exemption != "") residency_checked = 0;
@@ -3012,6 +3063,7 @@ module salatiga_rse_tb;
       "resets": test_resets();
       "bank_rows": test_bank_rows();
       "refresh_prepared": test_refresh_prepared();
+      "urgent_offer": test_urgent_offer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3117,10 +3169,12 @@ module salatiga_rse_tb;
       must_grant[sc] = -1;
       offer_legal_early[sc] = 0;
       refresh_preparations[sc] = 0;
+      refresh_end_offers = 0;
       stream_ranks[sc] = 0;
       for (int r = 0; r < 2; r++) begin
         refresh_prepared[sc][r] = -1;
         refresh_prepared_at[sc][r] = -1;
+        refresh_end_at[sc][r] = -1;
         urgent_seen[sc][r] = -1;
         urgent_start[sc][r] = -1;
         last_refresh[sc][r] = -1000000;
