@@ -462,11 +462,12 @@ and, after a RD or WR, every RD and WR of the subchannel. While a rank's
 refresh is urgent, every offer and engine command to that rank is held, so
 neither ACTs nor CAS commands can keep restarting tRAS, tRTP or tWRPRE, and
 the rank that became urgent first is refreshed first (see the slot-pipeline
-model). From its PREsb or PREab to its REF, a refresh keeps the prepared bank
-index of the rank (every bank after PREab) in a register, which masks ACT
-offers to those banks and the queue's ACT ready bits, so they stay closed for
-the REF. The slot report leaves one cycle later from a copy of the grant
-register near the north pins.
+model). The hold is registered from the refresh credit of the next cycle, so
+it ends in the slot decision that follows the REF. From its PREsb or PREab to
+its REF, a refresh keeps the prepared bank index of the rank (every bank after
+PREab) in a register, which masks ACT offers to those banks and the queue's
+ACT ready bits, so they stay closed for the REF. The slot report leaves one
+cycle later from a copy of the grant register near the north pins.
 
 Gearbox
 -------

@@ -177,12 +177,14 @@ module rse_refresh
     end
 
     // An ACT restarts tRAS and a RD or WR restarts tRTP or tWRPRE, so any of
-    // them to the rank can keep the precharge from ever becoming legal.
+    // them to the rank can keep the precharge from ever becoming legal. The
+    // hold is taken from the next credit, so that it ends with the REF that
+    // ends the urgency and the next slot decision already sees it gone.
     always_ff @(posedge clk_dfi) begin
       if (rst_dfi) begin
         hold[r] <= 1'b0;
       end else begin
-        hold[r] <= urgent & timing.refresh_enable;
+        hold[r] <= (credit_next >= LIMIT) & timing.refresh_enable;
       end
     end
   end
