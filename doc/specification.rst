@@ -1011,6 +1011,12 @@ refresh                                     postponed and pulled-in counts withi
                                             both modes; idle refreshes exactly tREFI apart
                                             once four are pulled in; urgent refresh holds
                                             its rank
+refresh preparation                         writes to every bank of one rank, no offers; in
+                                            every run, no ACT to a bank that a refresh has
+                                            precharged before its REF
+urgent offer                                offers of deadline 0 or 1 in every slot until
+                                            refresh is urgent; an offer to the rank is
+                                            granted from the second slot after its REF
 resets                                      each reset alone in mid-traffic, all together
                                             from a random state, at minimum length, in each
                                             cycle of a crossing; access in the first cycle
