@@ -313,6 +313,7 @@ module salatiga_rse_tb;
   bit chase_scrub;                               // host writes follow scrub reads
   int chase_spacing;
   int chase_count;
+  bit poison_forbidden;                          // no WR of the phase may carry a poisoned codeword
   host_request_t delayed[$];
   int delayed_edge[$];
 
@@ -622,6 +623,9 @@ module salatiga_rse_tb;
     if (bad != 0)
       fail($sformatf("WR of %s: codewords %b carry check symbols that are neither valid nor poisoned",
                      key_text(key), bad));
+    if (poison_forbidden && poison != 0)
+      fail($sformatf("WR of %s (command at %0d): codewords %b are poisoned, but no read of the line was uncorrectable",
+                     key_text(key), e.command_cycle, poison));
 
     if (state.uncertain) begin
       check_uncertain(key, line, "WR after a reset");
@@ -1021,7 +1025,7 @@ module salatiga_rse_tb;
       w.measured = window_open;
       pending[key].push_back(w);
       if (residency_checked) residency_watch.push_back('{key, w.serial, w.accept_cycle});
-      accept_log.push_back('{key, w.serial, w.accept_cycle, (test_name != "resets") ? bank_rows_setting : -1});
+      accept_log.push_back('{key, w.serial, w.accept_cycle, (test_name != "resets" && test_name != "host_reset_scrub") ? bank_rows_setting : -1});
       newest_serial[key] = w.serial;
       last_accept[key] = cycle + 1;
       if (window_open && cycle + 1 < window_end) begin
@@ -2887,6 +2891,44 @@ module salatiga_rse_tb;
     end
   endtask
 
+  // host_reset_scrub: host resets while the patrol writes back corrected lines and host WRs are granted
+  task automatic test_host_reset_scrub();
+    line_address_t a;
+    int wait_length;
+    int start;
+
+    write_mark(0, 8'd0, 0, 0);
+    write_mark(1, 8'd0, 0, 0);
+    for (int k = 0; k < 600; k++) begin
+      a = key_address(32'(k));
+      for (int sc = 0; sc < 2; sc++)
+        inject_stored(line_key(sc, a), device_error(random_range(0, 9), 8'(random32() | 1), {random32(), random32()}));
+    end
+    poison_forbidden = 1;
+    for (int round = 0; round < 12; round++) begin
+      reg_write32(REG_SCRUB_CTRL, 32'h801);
+      wait_length = random_range(200, 800);
+      start = cycle;
+      while (cycle - start < wait_length) begin
+        if (random_range(0, 99) < 20 && host_queue.size() < 4)
+          host_write(random32() & 1, random_address(), random_range(0, 1) ? 64'hFFFF_FFFF_FFFF_FFFF : random_partial(),
+                     random_line());
+        wait_host_edges(1);
+      end
+      set_reset_pins(0, 1, 0);
+      wait_host_edges(32);
+      release_reset_pins(0, 1, 0);
+      wait_ready($sformatf("host_reset_scrub round %0d", round));
+    end
+    reg_write32(REG_SCRUB_CTRL, 32'h0);
+    wait_host_edges(100);
+    drain();
+    poison_forbidden = 0;
+    settle_uncertain();
+    check_dram("host_reset_scrub");
+    check_status_clean("host_reset_scrub");
+  endtask
+
   task automatic test_resets();
     int choice;
     int length;
@@ -2959,6 +3001,7 @@ module salatiga_rse_tb;
     case (test_name)
       "refresh": residency_exemption = "offers with deadline 1 take every slot and starve the engine by design";
       "resets": residency_exemption = "resets in mid-traffic drop or poison accepted writes and restart the drain";
+      "host_reset_scrub": residency_exemption = "host resets in mid-traffic drop accepted writes and restart the drain";
       default: ;
     endcase
     if (residency_exemption != "") residency_checked = 0;
@@ -2975,6 +3018,7 @@ module salatiga_rse_tb;
       "regs": test_regs();
       "resets": test_resets();
       "bank_rows": test_bank_rows();
+      "host_reset_scrub": test_host_reset_scrub();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3067,6 +3111,7 @@ module salatiga_rse_tb;
     chase_scrub = 0;
     chase_spacing = 0;
     chase_count = 0;
+    poison_forbidden = 0;
     reg_busy = 0;
     reg_done = 0;
     reg_drop = 0;
