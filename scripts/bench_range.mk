@@ -9,7 +9,7 @@ RANGE_SEED ?= 1
 RANGE_SECONDS ?= 60
 
 # A run is a list of plusargs without the plus, joined by commas
-RANGE_RUNS = reset t_rddata_en=2 t_rddata_en=33 t_wrlat=3 t_wrlat=34 spacing=63 \
+RANGE_RUNS = reset t_rddata_en=2 t_rddata_en=33 t_wrlat=3 t_wrlat=12 t_wrlat=13 t_wrlat=34 spacing=63 \
              t_wrlat=3,t_rddata_en=2 t_wrlat=34,t_rddata_en=33,spacing=63
 
 RANGE_VERILATOR = verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
