@@ -32,7 +32,9 @@ module rse_merge_buffer_miter
   input  logic scrub_req_valid,
   input  logic [30:0] scrub_req_addr,
   input  logic stage_valid,
-  input  logic [5:0] stage_entry
+  input  logic [5:0] stage_entry,
+  input  logic free_valid,
+  input  logic [5:0] free_entry
 );
 
   localparam int N = 12;
@@ -73,7 +75,7 @@ module rse_merge_buffer_miter
     .scrub_req_valid, .scrub_req_addr,
     .scrub_req_done(scrub_req_done_ref),
     .scrub_req_taken(scrub_req_taken_ref),
-    .stage_valid, .stage_entry,
+    .stage_valid, .stage_entry, .free_valid, .free_entry,
     .stage_data(stage_data_ref),
     .stage_poison(stage_poison_ref)
   );
@@ -95,7 +97,7 @@ module rse_merge_buffer_miter
     .scrub_req_valid, .scrub_req_addr,
     .scrub_req_done(scrub_req_done_new),
     .scrub_req_taken(scrub_req_taken_new),
-    .stage_valid, .stage_entry,
+    .stage_valid, .stage_entry, .free_valid, .free_entry,
     .stage_data(stage_data_new),
     .stage_poison(stage_poison_new)
   );

@@ -26,6 +26,13 @@ module rse_cmd_queue
   input  logic [15:0] early_wr_window,
   input  logic [1:0] hold,                     // per rank, urgent refresh
   input  logic rd_full,
+  input  logic write_early,                    // a WR waits until its line is staged
+  input  logic write_ok,
+
+  // line fetch for the early write mode
+  output logic fetch_valid,
+  output logic [5:0] fetch_entry,
+  input  logic fetch_take,
 
   output slot_cmd_t pick,                      // engine candidate for the next slot
   output logic [1:0] rank_waiting,             // per rank, a request is queued
@@ -245,6 +252,7 @@ module rse_cmd_queue
   // which adds two cycles to tRCD and tRP of engine commands only.
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] is_write;
+  logic [ENTRIES-1:0] fetched;                 // line fetched to the gearbox
   logic [63:0] prep_ok;
 
   assign prep_ok = act_ok | pre_ok;
@@ -254,11 +262,16 @@ module rse_cmd_queue
     logic [3:0] group_index;
     logic cas_ready;
     logic prep_ready;
+    logic write_ahead;
+    logic write_gate;
 
+    // In the early mode only the oldest WR may go, and only with its line staged
     assign is_write[i] = entry[i].kind == LREQ_WR;
+    assign write_ahead = |(older[i] & valid & is_write);
+    assign write_gate = write_ok & (~write_early | (fetched[i] & ~write_ahead));
     assign bank_index = {entry[i].rank, entry[i].bank};
     assign group_index = {entry[i].rank, entry[i].bank[4:2]};
-    assign cas_ready = cas_ok[bank_index] & (is_write[i] ? early_wr_window[group_index]
+    assign cas_ready = cas_ok[bank_index] & (is_write[i] ? early_wr_window[group_index] & write_gate
                                                                : early_rd_window[group_index] & ~rd_full);
     assign prep_ready = prep_ok[bank_index] & (open[i] | early_act_window[group_index]);
 
@@ -269,6 +282,58 @@ module rse_cmd_queue
         ready[i] <= valid[i] & ~hold[entry[i].rank] & (hit[i] ? cas_ready : prep_ready);
       end
     end
+  end
+
+  // LINE FETCH
+  // The oldest WR without a fetched line is offered to the gearbox, which takes it when a slot
+  // is free.
+  logic [3:0] fetch_slot;
+  logic [ENTRIES-1:0] fetch_now;
+  logic [ENTRIES-1:0] fetch_candidate;
+  logic [ENTRIES-1:0] fetch_oldest;
+  logic [3:0] fetch_next_slot;
+  logic [5:0] fetch_next_entry;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_fetch
+    assign fetch_now[i] = fetch_take & (fetch_slot == 4'(i));
+
+    always_ff @(posedge clk_dfi) begin
+      if (write_slot[i]) begin
+        fetched[i] <= 1'b0;
+      end else if (fetch_now[i]) begin
+        fetched[i] <= 1'b1;
+      end
+    end
+  end
+
+  assign fetch_candidate = {ENTRIES{write_early}} & valid & is_write & ~fetched & ~fetch_now;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_fetch_oldest
+    assign fetch_oldest[i] = fetch_candidate[i] & ~(|(fetch_candidate & older[i]));
+  end
+
+  always_comb begin
+    fetch_next_slot = '0;
+    fetch_next_entry = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (fetch_oldest[i]) begin
+        fetch_next_slot = fetch_next_slot | 4'(i);
+        fetch_next_entry = fetch_next_entry | entry[i].entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_dfi) begin
+    if (rst_dfi | host_rst_dfi) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= |fetch_candidate;
+    end
+  end
+
+  always_ff @(posedge clk_dfi) begin
+    fetch_slot <= fetch_next_slot;
+    fetch_entry <= fetch_next_entry;
   end
 
   // BATCHES

@@ -46,6 +46,8 @@ module rse_dfi_channel
   output logic [639:0] ret_line,
   output logic wrg_valid,
   output logic [5:0] wrg_entry,
+  output logic stage_req_valid,
+  output logic [5:0] stage_req_entry,
   input  logic wd_valid,
   input  logic [639:0] wd_line,
 
@@ -102,6 +104,11 @@ module rse_dfi_channel
   logic [1:0] rank_waiting;
   logic [63:0] bank_wanted;
   logic rd_full;
+  logic write_early;
+  logic write_ok;
+  logic fetch_valid;
+  logic [5:0] fetch_entry;
+  logic fetch_take;
   logic rddata_en_next;
   logic wrdata_en_next;
   logic [159:0] wrdata_next;
@@ -164,6 +171,11 @@ module rse_dfi_channel
     .early_wr_window(early_wr_window),
     .hold(refresh_hold),
     .rd_full(rd_full),
+    .write_early(write_early),
+    .write_ok(write_ok),
+    .fetch_valid(fetch_valid),
+    .fetch_entry(fetch_entry),
+    .fetch_take(fetch_take),
     .pick(pick),
     .rank_waiting(rank_waiting),
     .bank_wanted(bank_wanted),
@@ -212,9 +224,16 @@ module rse_dfi_channel
     .ret_line(ret_line),
     .wrg_valid(wrg_valid),
     .wrg_entry(wrg_entry),
+    .stage_req_valid(stage_req_valid),
+    .stage_req_entry(stage_req_entry),
     .wd_valid(wd_valid),
     .wd_line(wd_line),
     .dfi_idle(dfi_idle),
+    .fetch_valid(fetch_valid),
+    .fetch_entry(fetch_entry),
+    .fetch_take(fetch_take),
+    .write_early(write_early),
+    .write_ok(write_ok),
     .rd_full(rd_full),
     .data_missing(data_missing)
   );

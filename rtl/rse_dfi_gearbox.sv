@@ -24,9 +24,18 @@ module rse_dfi_gearbox
   output logic [639:0] ret_line,
   output logic wrg_valid,
   output logic [5:0] wrg_entry,
+  output logic stage_req_valid,
+  output logic [5:0] stage_req_entry,
   input  logic wd_valid,
   input  logic [639:0] wd_line,
   output logic dfi_idle,
+
+  // write staging towards the command queue
+  input  logic fetch_valid,                    // oldest queued WR whose line is not fetched
+  input  logic [5:0] fetch_entry,
+  output logic fetch_take,
+  output logic write_early,                    // lines are fetched before their WR
+  output logic write_ok,                       // a WR picked now may be granted
 
   // slot state and status
   output logic rd_full,
@@ -209,19 +218,39 @@ module rse_dfi_gearbox
   assign ret_tag = ret_tag_xq;
   assign ret_line = ret_line_xq;
 
+  // STAGING MODE
+  // A line reaches its slot 8 to 11 clk_dfi cycles after its stage request. From t_wrlat 13 up
+  // the request goes with the WR grant. Below that the line is fetched ahead of the WR, and the
+  // WR waits until its line is staged.
+  localparam logic [7:0] LATE_WRLAT = 8'd13;
+
+  logic early_q;
+  logic fetch_room;
+
+  always_ff @(posedge clk_dfi) begin
+    early_q <= timing.wrlat < LATE_WRLAT;
+  end
+
+  assign write_early = early_q;
+
   // WR GRANT LAUNCH
+  // The grant frees the merge entry. In the late mode it also requests the stage read.
   logic wrg_hold;
   logic [5:0] wrg_hold_entry;
   logic wrg_valid_xq;
   logic [5:0] wrg_entry_xq;
+  logic stage_req_valid_xq;
+  logic [5:0] stage_req_entry_xq;
 
   always_ff @(posedge clk_dfi) begin
     if (rst_dfi) begin
       wrg_hold <= 1'b0;
       wrg_valid_xq <= 1'b0;
+      stage_req_valid_xq <= 1'b0;
     end else if (~phase_host) begin
       wrg_hold <= 1'b0;
-      wrg_valid_xq <= (grant_wr | wrg_hold) & ~host_rst_dfi;
+      wrg_valid_xq <= grant_wr | wrg_hold;
+      stage_req_valid_xq <= early_q ? fetch_take : (grant_wr | wrg_hold);
     end else begin
       wrg_hold <= grant_wr;
     end
@@ -233,26 +262,33 @@ module rse_dfi_gearbox
     end
     if (~phase_host) begin
       wrg_entry_xq <= grant_wr ? grant.request.entry : wrg_hold_entry;
+      stage_req_entry_xq <= early_q ? fetch_entry : (grant_wr ? grant.request.entry : wrg_hold_entry);
     end
   end
 
   assign wrg_valid = wrg_valid_xq;
   assign wrg_entry = wrg_entry_xq;
+  assign stage_req_valid = stage_req_valid_xq;
+  assign stage_req_entry = stage_req_entry_xq;
 
   // WRITE STAGING
-  // Lines arrive in WR order. A line whose WR was already sent poisoned is
-  // dropped on arrival, which the counters show: arrived runs behind decided.
-  // Two lines are enough because a line arrives eight or more cycles after its
-  // WR and WRs are four or more cycles apart, so line k + 2 is stored no
-  // earlier than the edge at which the last beat of line k leaves its slot.
+  // Lines arrive in the order of their stage requests and fill the two slots in turn. WRs are
+  // granted in the same order, in the early mode because the queue grants only its oldest WR.
+  // A line whose WR was already sent poisoned is dropped on arrival, which the counters show:
+  // arrived runs behind decided.
+  logic [3:0] write_requested;
   logic [3:0] write_granted;
   logic [3:0] write_decided;
   logic [3:0] write_sent;
+  logic [3:0] write_released;
   logic [3:0] line_arrived;
+  logic [3:0] line_skip;
   logic line_behind;
   logic line_take;
+  logic line_drop;
   logic line_store;
   logic [1:0] stage_valid;
+  logic [1:0] stage_cancel;
   logic [1:0][639:0] stage_line_xq;
   logic decide;
   logic present;
@@ -263,9 +299,10 @@ module rse_dfi_gearbox
   logic send_done;
   logic [31:0] wr_pipe;
 
+  assign line_take = phase_host & wd_valid;
+  assign line_drop = line_skip != 4'd0;
   assign line_behind = 4'(line_arrived - write_decided) >= 4'd8;
-  assign line_take = phase_host & wd_valid & ~host_rst_dfi;
-  assign line_store = line_take & ~line_behind;
+  assign line_store = line_take & ~line_drop & ~line_behind;
 
   always_ff @(posedge clk_dfi) begin
     if (rst_dfi) begin
@@ -280,21 +317,67 @@ module rse_dfi_gearbox
   assign send_release = send_count == 3'd2;
   assign send_done = send_count == 3'd1;
 
+  // HOST RESET
+  // The queue drops its WRs on a host reset, so lines fetched for WRs not yet granted are
+  // cancelled: staged ones are cleared, and those still on their way are dropped as they arrive.
+  // Lines of granted WRs are kept and sent. The cancel comes in the first cycle of host_rst_dfi,
+  // which is never a phase_host cycle, so no line arrives in it.
+  logic host_rst_q;
+  logic cancel;
+  logic [3:0] requested_now;
+  logic [3:0] granted_now;
+  logic [3:0] arrived_now;
+  logic [3:0] ahead;
+  logic arrived_ahead;
+
   always_ff @(posedge clk_dfi) begin
     if (rst_dfi) begin
+      host_rst_q <= 1'b0;
+    end else begin
+      host_rst_q <= host_rst_dfi;
+    end
+  end
+
+  assign cancel = host_rst_dfi & ~host_rst_q;
+  assign requested_now = write_requested + 4'(early_q ? fetch_take : grant_wr);
+  assign granted_now = write_granted + 4'(grant_wr);
+  assign arrived_now = line_arrived + 4'(line_take & ~line_drop);
+  assign ahead = line_arrived - granted_now;
+  assign arrived_ahead = cancel & (ahead != 4'd0) & ~ahead[3];
+
+  cancel_quiet: assert property (@(posedge clk_dfi) disable iff (rst_dfi !== 1'b0) !(cancel && line_take));
+
+  always_comb begin
+    stage_cancel = '0;
+    if (arrived_ahead) begin
+      stage_cancel[granted_now[0]] = 1'b1;
+      if (ahead != 4'd1) stage_cancel[~granted_now[0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_dfi) begin
+    if (rst_dfi) begin
+      write_requested <= '0;
       write_granted <= '0;
       write_decided <= '0;
       write_sent <= '0;
+      write_released <= '0;
       line_arrived <= '0;
+      line_skip <= '0;
       send_count <= '0;
     end else begin
-      write_granted <= write_granted + 4'(grant_wr);
+      write_granted <= granted_now;
       write_decided <= write_decided + 4'(decide);
       write_sent <= write_sent + 4'(send_done);
-      if (host_rst_dfi) begin
-        line_arrived <= write_granted;
+      write_released <= write_released + 4'(send_release);
+      if (cancel) begin
+        write_requested <= granted_now;
+        line_arrived <= arrived_ahead ? granted_now : line_arrived;
+        line_skip <= line_skip + (requested_now - (arrived_ahead ? line_arrived : granted_now));
       end else begin
-        line_arrived <= line_arrived + 4'(line_take);
+        write_requested <= requested_now;
+        line_arrived <= arrived_now;
+        line_skip <= line_skip - 4'(line_take & line_drop);
       end
       if (decide) begin
         send_count <= 3'd4;
@@ -311,6 +394,24 @@ module rse_dfi_gearbox
     end
   end
 
+  // WR READINESS
+  // Late mode: line k + 2 is stored no earlier than 7 cycles after its WR, and the slot of line
+  // k is free from t_wrlat + 1 cycles after its WR, so a WR needs t_wrlat - 6 cycles after the
+  // WR two before it. The queue's ready bit loaded from write_ok is granted two cycles after it
+  // at the earliest, and no WR can be granted in between, so the window counts the WRs of the
+  // last t_wrlat - 9 cycles up to this one. Early mode: the line of the oldest WR is staged, and
+  // the next line is fetched once the line two before it has left its slot.
+  logic [31:0] recent;
+  logic [31:0] window;
+  logic crowded;
+
+  assign recent = 32'({wr_pipe, grant_wr});
+  assign window = recent & ~(32'hffff_ffff << 5'(timing.wrlat - 8'd9));
+  assign crowded = |(window & (window - 32'd1));
+  assign write_ok = early_q ? stage_valid[write_granted[0]] : ~crowded;
+  assign fetch_room = 4'(write_requested - write_released) < 4'd2;
+  assign fetch_take = early_q & fetch_valid & ~phase_host & ~host_rst_dfi & fetch_room;
+
   for (genvar s = 0; s < 2; s++) begin : g_stage
     logic stage_clk;
     logic store_here;
@@ -318,7 +419,7 @@ module rse_dfi_gearbox
     assign store_here = line_store & (line_arrived[0] == 1'(s));
 
     always_ff @(posedge clk_dfi) begin
-      if (rst_dfi | host_rst_dfi) begin
+      if (rst_dfi | stage_cancel[s]) begin
         stage_valid[s] <= 1'b0;
       end else if (store_here) begin
         stage_valid[s] <= 1'b1;
@@ -386,7 +487,7 @@ module rse_dfi_gearbox
   logic idle_next;
   logic dfi_idle_xq;
 
-  assign idle_next = (&order_drop) & ~launch_wait & (write_granted == write_sent);
+  assign idle_next = (&order_drop) & ~launch_wait & (write_granted == write_sent) & (line_skip == 4'd0);
 
   always_ff @(posedge clk_dfi) begin
     if (rst_dfi) begin

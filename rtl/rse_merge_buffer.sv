@@ -50,11 +50,13 @@ module rse_merge_buffer
   output logic scrub_req_done,
   output logic scrub_req_taken,
 
-  // STAGE READ
+  // STAGE READ AND FREE
   input  logic stage_valid,
   input  logic [5:0] stage_entry,
   output logic [511:0] stage_data,
-  output logic [7:0] stage_poison
+  output logic [7:0] stage_poison,
+  input  logic free_valid,                     // WR granted
+  input  logic [5:0] free_entry
 );
 
   localparam int N = MERGE_ENTRIES;
@@ -196,6 +198,7 @@ module rse_merge_buffer
   logic [IW-1:0] h3_entry;
   logic h3_alloc;
   logic [N-1:0] stage_vec;
+  logic [N-1:0] free_vec;
   logic [N-1:0] same;
   logic [N-1:0] mergeable;
   logic [N-1:0] blockers;
@@ -210,13 +213,14 @@ module rse_merge_buffer
   assign h2_write_valid = h2_valid & h2_write;
   assign sel_mask = decode(sel_entry) & {N{sel_valid}};
   assign stage_vec = decode(stage_entry[IW-1:0]) & {N{stage_valid}};
+  assign free_vec = decode(free_entry[IW-1:0]) & {N{free_valid}};
 
   // A write that matched at H1 may find its entry closed by the drain since
   // then, so the hit is checked again here and falls back to allocation.
   assign same = h2_same | (decode(h3_entry) & {N{h2_forward}});
   assign mergeable = same & ent_open & ~sel_mask;
   assign hit = |mergeable;
-  assign blockers = same & ~ent_free & ~mergeable & ~stage_vec;
+  assign blockers = same & ~ent_free & ~mergeable & ~free_vec;
   assign do_alloc = h2_write_valid & ~hit;
 
   assign free_pick = first_from(ent_free, alloc_ptr);
@@ -472,7 +476,7 @@ module rse_merge_buffer
   // STAGE READ
   logic [7:0] stage_poison_next;
 
-  assign ent_stage_free = stage_vec;
+  assign ent_stage_free = free_vec;
 
   always_comb begin
     stage_poison_next = '0;
@@ -512,8 +516,8 @@ module rse_merge_buffer
       .cancel_set(ent_cancel_set[i]),
       .poison_load(ent_poison_load[i]),
       .poison_value(poison_value),
-      .free_valid(stage_valid),
-      .free_index(stage_entry),
+      .free_valid(free_valid),
+      .free_index(free_entry),
       .urgent_age(urgent_age),
       .hold_off(at_limit),
       .is_free(ent_free[i]),
@@ -686,10 +690,10 @@ module rse_merge_buffer
     end else begin
       rate_cycle <= rate_cycle + 7'd1;
       if (rate_cycle == 7'(RATE_WINDOW - 1)) begin
-        rate_count <= 8'(stage_valid);
+        rate_count <= 8'(free_valid);
         rate_limit <= (rate_scaled > 9'(RATE_FLOOR)) ? ((rate_scaled > 9'd255) ? 8'd255 : rate_scaled[7:0]) : 8'(RATE_FLOOR);
       end else begin
-        rate_count <= rate_count + 8'(stage_valid);
+        rate_count <= rate_count + 8'(free_valid);
       end
     end
   end
@@ -703,7 +707,7 @@ module rse_merge_buffer
     if (rst_host) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + 7'(do_alloc | claim_now) - 7'(stage_valid) - 7'(wb_drop);
+      occupancy <= occupancy + 7'(do_alloc | claim_now) - 7'(free_valid) - 7'(wb_drop);
     end
   end
 
@@ -725,7 +729,7 @@ module rse_merge_buffer
   logic scrub_room;
 
   // A scrub read to another row of a bank that a host line holds would close the line's row
-  // between its RMW read and its WR, so the claim waits for the line's stage read.
+  // between its RMW read and its WR, so the claim waits for the line's WR grant.
   logic [N-1:0] scrub_bank_held;
 
   assign scrub_bank_held = reserving & scrub_same_bank & ~scrub_same_row;
@@ -766,7 +770,7 @@ module rse_merge_buffer
     assign other_group[i] = (ent_tag[i][29:27] != last_group);
   end
 
-  // A line holds its bank from its request to its stage read, and no open entry
+  // A line holds its bank from its request to its WR grant, and no open entry
   // for another row of that bank drains until then. Another row opened between a
   // line's RMW read and its WR would make the WR open the row again. Scrub reads
   // do not hold the bank, because the patrol claims one line after another and

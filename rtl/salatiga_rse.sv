@@ -202,6 +202,8 @@ module salatiga_rse
   logic [1:0][639:0] ret_line;
   logic [1:0] wrg_valid;
   logic [1:0][5:0] wrg_entry;
+  logic [1:0] stage_req_valid;
+  logic [1:0][5:0] stage_req_entry;
   logic [1:0] wd_valid;
   logic [639:0] wd_line;
 
@@ -244,6 +246,8 @@ module salatiga_rse
     .ret_line(ret_line[0]),
     .wrg_valid(wrg_valid[0]),
     .wrg_entry(wrg_entry[0]),
+    .stage_req_valid(stage_req_valid[0]),
+    .stage_req_entry(stage_req_entry[0]),
     .wd_valid(wd_valid[0]),
     .wd_line(wd_line),
     .occupancy(queue_occupancy[0]),
@@ -290,6 +294,8 @@ module salatiga_rse
     .ret_line(ret_line[1]),
     .wrg_valid(wrg_valid[1]),
     .wrg_entry(wrg_entry[1]),
+    .stage_req_valid(stage_req_valid[1]),
+    .stage_req_entry(stage_req_entry[1]),
     .wd_valid(wd_valid[1]),
     .wd_line(wd_line),
     .occupancy(queue_occupancy[1]),
@@ -362,6 +368,8 @@ module salatiga_rse
   logic [1:0][5:0] stage_entry;
   logic [1:0][511:0] stage_data;
   logic [1:0][7:0] stage_poison;
+  logic [1:0] free_valid;
+  logic [1:0][5:0] free_entry;
 
   for (genvar sc = 0; sc < 2; sc++) begin : g_merge
     rse_merge_buffer #(
@@ -405,7 +413,9 @@ module salatiga_rse
       .stage_valid(stage_valid[sc]),
       .stage_entry(stage_entry[sc]),
       .stage_data(stage_data[sc]),
-      .stage_poison(stage_poison[sc])
+      .stage_poison(stage_poison[sc]),
+      .free_valid(free_valid[sc]),
+      .free_entry(free_entry[sc])
     );
   end
 
@@ -511,15 +521,19 @@ module salatiga_rse
   );
 
   // WRITE STAGE
+  // Left out of the host reset, so that every granted WR gets its line
   rse_write_stage u_write_stage (
     .clk_host(host_clk),
-    .rst_host(rst_host),
+    .stage_req_valid(stage_req_valid),
+    .stage_req_entry(stage_req_entry),
     .wrg_valid(wrg_valid),
     .wrg_entry(wrg_entry),
     .stage_valid(stage_valid),
     .stage_entry(stage_entry),
     .stage_data(stage_data),
     .stage_poison(stage_poison),
+    .free_valid(free_valid),
+    .free_entry(free_entry),
     .enc_in_valid(enc_in_valid),
     .enc_in_data(enc_in_data),
     .enc_in_poison(enc_in_poison),

@@ -164,20 +164,23 @@ module rse_crossing_checks;
     .clk_dfi, .value({`RSE_DUT.u_dfi0.credit_return_xq, `RSE_DUT.u_dfi1.credit_return_xq}),
     .armed(dfi_armed), .host_rose, .reg_rose, .judged(judged[10]));
 
-  rse_crossing_watch #(.WIDTH(6), .NAME("u_dfi*.u_gearbox.{ret_valid_xq, wrg_valid_xq, dfi_idle_xq}"),
+  rse_crossing_watch #(.WIDTH(8), .NAME("u_dfi*.u_gearbox.{ret_valid_xq, wrg_valid_xq, stage_req_valid_xq, dfi_idle_xq}"),
                        .RULE(OFF_HOST_EDGE)) u_gearbox_valid (
     .clk_dfi,
     .value({`RSE_DUT.u_dfi0.u_gearbox.ret_valid_xq, `RSE_DUT.u_dfi0.u_gearbox.wrg_valid_xq,
-            `RSE_DUT.u_dfi0.u_gearbox.dfi_idle_xq, `RSE_DUT.u_dfi1.u_gearbox.ret_valid_xq,
-            `RSE_DUT.u_dfi1.u_gearbox.wrg_valid_xq, `RSE_DUT.u_dfi1.u_gearbox.dfi_idle_xq}),
+            `RSE_DUT.u_dfi0.u_gearbox.stage_req_valid_xq, `RSE_DUT.u_dfi0.u_gearbox.dfi_idle_xq,
+            `RSE_DUT.u_dfi1.u_gearbox.ret_valid_xq, `RSE_DUT.u_dfi1.u_gearbox.wrg_valid_xq,
+            `RSE_DUT.u_dfi1.u_gearbox.stage_req_valid_xq, `RSE_DUT.u_dfi1.u_gearbox.dfi_idle_xq}),
     .armed(dfi_armed), .host_rose, .reg_rose, .judged(judged[11]));
 
-  rse_crossing_watch #(.WIDTH(2 * (TAG_BITS + 640 + 6)), .NAME("u_dfi*.u_gearbox.{ret_tag_xq, ret_line_xq, wrg_entry_xq}"),
+  rse_crossing_watch #(.WIDTH(2 * (TAG_BITS + 640 + 12)),
+                       .NAME("u_dfi*.u_gearbox.{ret_tag_xq, ret_line_xq, wrg_entry_xq, stage_req_entry_xq}"),
                        .RULE(OFF_HOST_EDGE)) u_gearbox_data (
     .clk_dfi,
     .value({`RSE_DUT.u_dfi0.u_gearbox.ret_tag_xq, `RSE_DUT.u_dfi0.u_gearbox.ret_line_xq,
-            `RSE_DUT.u_dfi0.u_gearbox.wrg_entry_xq, `RSE_DUT.u_dfi1.u_gearbox.ret_tag_xq,
-            `RSE_DUT.u_dfi1.u_gearbox.ret_line_xq, `RSE_DUT.u_dfi1.u_gearbox.wrg_entry_xq}),
+            `RSE_DUT.u_dfi0.u_gearbox.wrg_entry_xq, `RSE_DUT.u_dfi0.u_gearbox.stage_req_entry_xq,
+            `RSE_DUT.u_dfi1.u_gearbox.ret_tag_xq, `RSE_DUT.u_dfi1.u_gearbox.ret_line_xq,
+            `RSE_DUT.u_dfi1.u_gearbox.wrg_entry_xq, `RSE_DUT.u_dfi1.u_gearbox.stage_req_entry_xq}),
     .armed(steady), .host_rose, .reg_rose, .judged(judged[12]));
 
   // CLK_DFI TO CLK_REG, LAUNCHED WITH LAUNCH_REG
@@ -193,13 +196,14 @@ module rse_crossing_checks;
 
   // CLK_DFI TO CLK_HOST CAPTURES
   // No exception covers these and their launches are watched above, so only their clock is checked
-  rse_crossing_watch #(.WIDTH(2 + 2 + 2 + 2 + 2 + 6 + 2 + 12), .NAME("clk_host capture of a clk_dfi launch"),
+  rse_crossing_watch #(.WIDTH(2 + 2 + 2 + 2 + 2 + 6 + 2 + 12 + 2 + 12), .NAME("clk_host capture of a clk_dfi launch"),
                        .RULE(ON_HOST_EDGE)) u_host_capture (
     .clk_dfi,
     .value({`RSE_DUT.u_host_port.dfi_idle_xq, `RSE_DUT.g_merge[0].u_merge.credit_return_xq,
             `RSE_DUT.g_merge[1].u_merge.credit_return_xq, `RSE_DUT.u_return.ret_pending_xq,
             `RSE_DUT.u_return.announce_valid_xq, `RSE_DUT.u_return.announce_entry_xq,
-            `RSE_DUT.u_write_stage.wrg_pending_xq, `RSE_DUT.u_write_stage.wrg_entry_xq}),
+            `RSE_DUT.u_write_stage.req_pending_xq, `RSE_DUT.u_write_stage.req_entry_xq,
+            `RSE_DUT.u_write_stage.free_valid_xq, `RSE_DUT.u_write_stage.free_entry_xq}),
     .armed(host_armed), .host_rose, .reg_rose, .judged(judged[16]));
 
   rse_crossing_watch #(.WIDTH(2 * (LOCATION_BITS + 640)), .NAME("u_return.{g_capture[*].location_xq, skid_line_xq, r1_line_xq}"),
