@@ -173,10 +173,10 @@ sequence is:
 
 A host reset alone leaves DRAM timing registers, bank state and refresh
 running, and offers are still granted. The clk_dfi side flushes the command
-queue (the host side starts again with 16 credits), drops staged write lines
-and the returns of engine reads, and sends a granted WR whose data is gone
-with a poisoned line. ``host_req_ready`` is 0 from the first clk_host edge of
-the reset until both subchannels report idle. The SRAMs keep their contents.
+queue (the host side starts again with 16 credits) and the returns of engine
+reads, and sends every WR already granted with its line. ``host_req_ready``
+is 0 from the first clk_host edge of the reset until both subchannels report
+idle. The SRAMs keep their contents.
 A register request held through ``rst_reg_n`` is not answered and must be
 raised again.
 
@@ -330,13 +330,10 @@ Open items
   *Salatiga-RSE: specification*, section *Mutants*.
 * Power and IR drop, and every timing figure at an SRAM pin, are estimates
   until the SRAMs get views at SS and FF.
-* The write path works only at ``t_wrlat`` 13 and 14 with the reset
-  spacings, where the interface allows 3 to 34 (run r35). Below 13 every WR
-  burst goes out poisoned and ``DFI_STATUS`` reports it; above 14 with WRs four
-  clk_dfi cycles apart a staged line is overwritten (34 passed with every
-  spacing at 63, which keeps WRs far apart). Until a schedule change lifts
-  this, firmware must keep ``t_wrlat`` at 13 or 14 with the reset spacings.
-  ``t_rddata_en`` 2 to 33 and spacings up to 63 pass.
+* Below ``t_wrlat`` 13 each line is staged before its WR, and two WRs of a
+  subchannel go in about ``t_wrlat`` + 15 clk_dfi cycles. Above 14, two WRs
+  go in ``t_wrlat`` − 6 cycles. Write-heavy traffic is slower at those
+  settings than at the reset value.
 * The DRC deck of the sign-off command checked 367 of the die's 378 windows in
   30 runs with no violation, and left the markers in the rules that stock
   blocks also break unjudged (runs r39 and r40). The 11 windows left lie over

@@ -278,10 +278,11 @@ and ``host_hit`` gives the answer in that cycle. ``host_hit_valid`` is 0 in
 every other cycle, and ``host_hit`` is 0 when ``host_hit_valid`` is 0.
 
 ``host_hit`` is 1 when a host write to the line, accepted before the probe,
-has not yet been read out of the merge buffer for its DRAM WR. Entries that are
-open, closed, waiting for their WR or granted a WR all count, as do writes
-still in the host pipeline. An entry that a scrub holds may or may not count,
-because its data is the line's own (see `Scrub and host writes`_).
+is still held in the merge buffer, whose entry is freed when its DRAM WR is
+granted. Entries that are open, closed or waiting for their WR all count, as
+do writes still in the host pipeline. An entry that a scrub holds may or may
+not count, because its data is the line's own (see `Scrub and host
+writes`_).
 
 The rule the host relies on: when ``host_hit`` = 0, every write to the line
 accepted before the probe has had its WR issued on the DFI, so a RD of that
@@ -473,10 +474,12 @@ Data and enables
   and scrub reads. The data of offered RDs belongs to the host read path
   outside and is dropped.
 * Every WR on the DFI is the engine's. Its data is the merged, re-encoded line
-  of one merge entry. If that line is not ready two clk_dfi cycles before its
-  burst, the burst is sent as a poisoned line (all data zero, every codeword
-  poisoned), and outside a host-domain reset ``DFI_STATUS`` records it. This
-  does not happen in normal operation.
+  of one merge entry. A WR is issued only when its line will be ready two
+  clk_dfi cycles before its burst, at every ``t_wrlat`` of its range. Should a
+  line still be missing then, the burst is sent as a poisoned line (all data
+  zero, every codeword poisoned), and outside a host-domain reset
+  ``DFI_STATUS`` records it. No input within the ranges of this document
+  causes that.
 
 DDR5 rules
 ----------
@@ -598,7 +601,9 @@ DRAM timing
 All values are in clk_dfi cycles. The reset values are those of DDR5-4400 for
 the planned devices. Timing registers should be written only while no offers
 are made and the engine is idle. A change during traffic takes effect within
-two slots, and commands near the change may follow either value.
+two slots, and commands near the change may follow either value. ``t_wrlat``
+sets the schedule of the write data, so it must be written only while the
+engine is idle, or the data of WRs near the change may be lost.
 
 The spacing fields of TIMING0 to TIMING2, TIMING3 [23:0], TIMING4 [31:24] and
 REFRESH1 [31:24] hold 6 bits: a value above 63 is stored as 63, and a read
@@ -776,10 +781,11 @@ An entry is **open** from the host write that allocates it until the drain
 selects it, and merges later writes to its line. From the selection it is
 **closed**: a partial entry waits for its RMW read and return, a full one goes
 straight on. After a full mask or the return's write-back it is **complete**
-and its WR is queued. Once the WR is granted, the line is read from the
-macros, encoded and sent within the write latency, and the entry is **free**
-again from that read. Closed, complete and granted entries no longer merge
-writes but stay visible to read probes and to the scrub check until that read.
+and its WR is queued. The line is read from the macros and encoded when the
+WR is granted, or before that below ``t_wrlat`` 13, and sent within the write
+latency. The entry is **free** again once its WR grant reaches the merge
+buffer. Closed and complete entries no longer merge writes but stay visible to
+read probes and to the scrub check until then.
 
 ================================================  ===============================================
 case                                              outcome
@@ -939,11 +945,10 @@ domain's own (edge 51 in the count above).
   accepted before it.
 * Every merge entry is emptied. Writes accepted before the reset that have no
   granted WR are lost.
-* In the clk_dfi domain the engine's queue is emptied, staged write lines are
-  dropped, and returns of engine reads granted before or during the reset are
-  dropped. A WR already granted whose data is gone is sent as a poisoned line
-  (all data zero, every codeword poisoned), so DRAM never receives a stale
-  line. This does not set ``DFI_STATUS``.
+* In the clk_dfi domain the engine's queue is emptied, and returns of engine
+  reads granted before or during the reset are dropped. Every WR granted
+  before the queue is emptied is sent with the merged line of its entry, so
+  the reset changes no DRAM line other than by the writes it loses.
 * Offers, refresh, bank state and the DRAM timing registers carry on.
   Register accesses to 0x1000 to 0x1FFF complete with ``reg_rdata`` = 0.
 * ``reg_irq`` is 0 during the reset, because ``ERR_STATUS`` is reset.

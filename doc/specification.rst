@@ -134,8 +134,8 @@ rst_dfi_n      64 clk_dfi cycles    the PHY returns every read issued before the
                                     hold reaches both divided domains for at least two of their
                                     edges plus their pipeline depth
 rst_host_n     32 clk_host cycles   every granted engine read returns and every granted write is
-                                    sent (t_wrlat of 14 cycles and a 4-cycle burst) while the
-                                    clk_dfi side flushes, so ready can return at the release
+                                    sent (t_wrlat of up to 34 cycles and a 4-cycle burst) while
+                                    the clk_dfi side flushes, so ready can return at the release
 rst_reg_n      4 clk_reg cycles     two synchronizer stages, the reset edge and one cycle to
                                     clear the front end
 =============  ===================  ============================================================
@@ -169,15 +169,18 @@ clk_host domain
 
 ``rst_host_n`` alone resets the clk_host domain: merge entries, the host port,
 the return path, scrub, marks and log pointers, and the clk_host registers.
-The macros keep their contents. The clk_dfi side sees the host reset through
-``host_rst_dfi`` and flushes the engine's state there:
+The macros keep their contents, and the write stage has no reset. The clk_dfi
+side sees the host reset through ``host_rst_dfi`` and flushes the engine's
+state there:
 
 * the command queue is emptied, and no credits are returned for the flushed
   entries (the host side starts again with 16)
-* staged write lines are dropped
-* returns of engine reads granted before or during the reset are dropped
-* a WR already granted whose data is gone is sent with a poisoned line (all
-  data zero, every codeword poisoned).
+* lines fetched for WRs that were not granted are dropped
+* returns of engine reads granted before or during the reset are dropped.
+
+Every WR granted before the queue is emptied, including those granted after
+the reset has reached the clk_host domain, is sent with the merged line of its
+entry (see `Gearbox`_).
 
 DRAM timing registers, bank state and refresh carry on, and offers are still
 granted. ``host_req_ready`` is 0 from the first clk_host edge of the reset and
@@ -341,7 +344,7 @@ FREE     unused
 OPEN     allocated by a host write, merges later writes to its line
 RMW      selected as partial, RMW read queued, waiting for the return
 COMPLETE full line (return merged, or a scrub line corrected), WR not queued
-WRITE    WR queued or granted, waiting for the stage read
+WRITE    WR queued, waiting for its grant
 SCRUB    claimed by the scrubber, scrub read queued, waiting for the return
 ======== ====================================================================
 
@@ -350,9 +353,9 @@ Rules:
 * Closing blocks merging only. An entry stops merging from the cycle the drain
   selects it, and a write that matched it at H1 checks again at H2 and
   allocates instead. Entries in RMW, COMPLETE and WRITE stay visible to read
-  probes and to the scrub check until their stage read.
+  probes and to the scrub check until their WR grant reaches the buffer.
 * A write to a line whose entry is closed allocates a new entry that is
-  blocked until the old entry's stage read, so it drains after it.
+  blocked until the old entry's WR grant, so it drains after it.
 * A partial entry waits 16 cycles after allocation before it can drain, so
   that writes to one line can merge, unless it becomes full or urgent first.
 * An entry becomes urgent at ``MERGE_CTRL`` urgent age (192 by default,
@@ -472,27 +475,59 @@ Each gearbox turns a 640-bit line into four 160-bit DFI words and back, keeps
 the order of every RD (the host's included) for the returns, and stages two
 write lines.
 
-A WR is granted once its entry is complete and closed. Its line is read,
-encoded and sent during the write latency:
+A WR's line is read from the merge macros, encoded and stored in one of the
+two staging slots after a stage request from the gearbox. Lines arrive in the
+order of their requests and fill the slots in turn, and WRs are sent in the
+same order. Counting clk_dfi edges from the end of the request cycle *R*:
 
-===========================  ===============================
-step                         clk_dfi cycles after the WR
-===========================  ===============================
-WR grant launched            ≤ 2
-captured in clk_host         ≤ 2
-stage read (S0)              ≤ 4
-encode (S1)                  ≤ 6
-write data register (S2)     ≤ 8, ≤ 10 for sc1 in the skid
-needed in the gearbox        ≤ t_wrlat − 2 = 12
-===========================  ===============================
+===========================  ==================================================
+step                         edge
+===========================  ==================================================
+request launched             *R*, or *R* + 1 for a request in a phase_host cycle
+captured in clk_host         ≤ *R* + 2
+stage read (S0)              ≤ *R* + 4, ≤ *R* + 6 for sc1 in the skid
+write data register (S2)     ≤ *R* + 8
+stored in its slot           *R* + 7 to *R* + 10
+===========================  ==================================================
 
-A line is stored no earlier than 8 clk_dfi cycles after its WR and its last
-beat leaves at t_wrlat + 4 = 18, so it stays at most 10 cycles, and with WRs
-at least 4 cycles apart two lines are enough once the last beat has its own
-160-bit register. An assertion in the gearbox fires if a line would overwrite
-a staged line that has not been sent. A line that arrives later than 2 cycles
-before its send cycle is replaced by a poisoned line and sets the sticky
-status bit.
+The send decision for the first beat falls in cycle *G* + t_wrlat − 2 of a WR
+granted in cycle *G*, and the line must be in its slot then. The slot is free
+again from the edge that ends cycle *G* + t_wrlat + 1, when the last beat moves
+to its own 160-bit register. Two modes follow from this, chosen by t_wrlat.
+
+* From t_wrlat 13 up, the WR grant is the stage request (*R* = *G*), and the
+  line is in its slot by cycle *G* + 11. Line *k* + 2 is stored no earlier
+  than edge *G*\ :sub:`k+2` + 7 into the slot of line *k*, so a WR needs
+  t_wrlat − 6 cycles after the WR two before it. The gearbox counts the WRs of
+  the last t_wrlat − 9 cycles into ``write_ok``, which the queue's registered
+  ready bits take. A WR is granted two cycles after its ready bit is loaded
+  at the earliest, and no CAS command can be granted in between. At the reset value
+  14 a WR needs 8 cycles after the WR two before it, which WRs 4 cycles apart
+  always have, so the schedule at the reset values is that of two staged lines
+  without the check. At 34 two WRs can go in 28 cycles.
+* Below t_wrlat 13 the line must be staged before its WR. The queue offers its
+  oldest WR whose line is not fetched, and the gearbox takes it as a stage
+  request in a cycle that is not a phase_host cycle, once fewer than two
+  fetched lines are still waiting for their last beat. The queue then grants
+  only its oldest WR, and only while that WR's line is in its slot, so WRs go
+  in fetch order. A slot serves one WR in about t_wrlat + 15 cycles, so two
+  WRs go in about 18 cycles at t_wrlat 3 and 27 at 12.
+
+The merge entry is freed when the WR grant reaches the merge buffer, not by the
+stage read, so a probe sees the line until its WR is issued in both modes.
+
+The write stage has no reset. Every WR granted before a host reset reaches the
+clk_dfi side is read, encoded and sent with the merged line of its entry, whose
+macros and poison flags keep their contents through the reset. The gearbox
+keeps the lines of granted WRs. The queue drops its WRs, so the gearbox clears
+the lines fetched for WRs that were not granted and drops those still on their
+way as they arrive.
+
+An assertion in the gearbox fires if a line would overwrite a staged line that
+has not been sent. A line that is not in its slot at its send decision is
+replaced by a poisoned line and sets the sticky status bit. With the two modes
+above this does not happen for any timing within the ranges of
+*Salatiga-RSE: the interface*.
 
 Memories
 ========
@@ -783,7 +818,7 @@ for tREFSBRD, so engine lines waited about 350 clk_host cycles.
 
 The drain picks the oldest entry of its class, forms rank batches of 16
 lines, drops the merge hold while the buffer is at its occupancy limit, and
-holds a line's bank from its request to its stage read against open entries
+holds a line's bank from its request to its WR grant against open entries
 for another row of that bank. No WR then has to reopen its row.
 
 With the bank admission rule at its reset value of 1 (see `Residency and
@@ -825,7 +860,7 @@ any bank: after a cycle with ready = 1, ready stays 1 only while no bank holds
 more than bank rows − 1 rows. At bank rows 1 the port thus takes at most one
 request every two cycles while any line is held, and none while a bank holds
 lines of two rows. A row counts from the allocation of its first line to the
-stage read of its last. Lines of the row that a line finds are not counted
+WR grant of its last. Lines of the row that a line finds are not counted
 against it, since they need no row change.
 
 A scrub claim waits while a host line that has had its RMW read, or has been
@@ -1010,8 +1045,10 @@ resets                                      each reset alone in mid-traffic, all
                                             cycle of a crossing; access in the first cycle
                                             after each; divided edges aligned to the root
                                             after every reset
-host-only reset                             queued, staged and granted work flushed; a
-                                            granted WR without data goes out poisoned
+host-only reset                             queued work flushed; in the own run
+                                            host_reset_scrub of ``make bench-ports``,
+                                            no WR granted across a host reset is
+                                            poisoned, patrol write-backs included
 registers                                   every register, access to a domain in reset,
                                             register reset during an access; host register
                                             reads at every clk_dfi offset across the end
@@ -1079,19 +1116,14 @@ stored errors. It checks every line in DRAM and every WR burst, ``ERR_COUNT``
 and ``DFI_STATUS``, the data of every offered RD, and that ``wrdata_en`` and
 ``rddata_en`` are 2'b11 in exactly the four cycles that start ``t_wrlat`` and
 ``t_rddata_en`` after each WR and RD and 2'b00 in every other cycle. The runs
-are the reset values, ``t_rddata_en`` 2 and 33, ``t_wrlat`` 3 and 34, every
-6-bit spacing field at 63, both latencies at their lower limits together, and
-both at their upper limits with the spacings at 63. ``make bench-range-bad``
-cuts the read-enable or write-latency pipe to 20 stages and must see the cut
-copy pass at the reset values and fail at the limit (run r35).
-
-At the reset spacings the write path works only at ``t_wrlat`` 13 and 14
-(run r35). Below 13 a WR's line reaches the gearbox after its send cycle, so
-the burst goes out poisoned and ``DFI_STATUS`` is set. From 15 up, with WRs
-4 cycles apart, a line arrives while both staged lines are still waiting, and
-the gearbox's staging assertion fires. The runs at ``t_wrlat`` 3 and 34 are
-therefore listed misses. ``t_wrlat`` 34 passes with the spacings at 63,
-because the WRs are then 63 cycles apart.
+are the reset values, ``t_rddata_en`` 2 and 33, ``t_wrlat`` 3, 12, 13 and 34,
+every 6-bit spacing field at 63, both latencies at their lower limits
+together, and both at their upper limits with the spacings at 63. The runs at
+``t_wrlat`` 12 and 13 lie on either side of the change between the two write
+modes of `Gearbox`_, and the run at 34 with the reset spacings sends WRs 4
+cycles apart. ``make bench-range-bad`` cuts the read-enable or write-latency
+pipe to 20 stages and must see the cut copy pass at the reset values and fail
+at the limit.
 
 These runs use one seed and leave out:
 
@@ -1133,10 +1165,12 @@ more survivors. Two new checks catch those:
 
 Five survive and stay listed here until a test catches them:
 
-* the write-1-to-clear of the missing-data bits, which no input can provoke,
-  since write data only goes missing inside the block. A host-domain reset
-  that drops a staged line lasts longer than the write latency, so its WR
-  leaves while the bits are held clear;
+* the write-1-to-clear of the missing-data bits, which no input within the
+  interface's rules can set. A WR is granted only when its line will be in its
+  slot at the send decision, at every ``t_wrlat`` of the range, and a host
+  reset keeps the lines of granted WRs (see `Gearbox`_). Only a write of
+  ``t_wrlat`` while the engine is busy, which the interface rules out, can set
+  them;
 * the clk_dfi-to-clk_reg launch enable moved by one cycle, which makes the
   launch change on a clk_reg edge. Nothing differs at the ports in zero-delay
   simulation, not even the register latency. The crossing checks of
