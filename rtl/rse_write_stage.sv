@@ -56,15 +56,25 @@ module rse_write_stage (
     !(stage_req_valid[1] && req_pending_xq[1] && req_pending_xq[0]));
 
   // FREE
-  logic [1:0] free_valid_xq;
+  // Timed like the stage read of a grant, sc1 one cycle late when both come together, which
+  // keeps the drain's schedule at t_wrlat 13 and up as it was with the free at the stage read.
+  logic [1:0] free_pending_xq;
   logic [1:0][5:0] free_entry_xq;
 
   always_ff @(posedge clk_host) begin
-    free_valid_xq <= wrg_valid;
-    free_entry_xq <= wrg_entry;
+    free_pending_xq[0] <= wrg_valid[0];
+    free_pending_xq[1] <= wrg_valid[1] | (free_pending_xq[1] & free_pending_xq[0]);
   end
 
-  assign free_valid = free_valid_xq;
+  for (genvar s = 0; s < 2; s++) begin : g_free
+    always_ff @(posedge clk_host) begin
+      if (wrg_valid[s]) begin
+        free_entry_xq[s] <= wrg_entry[s];
+      end
+    end
+  end
+
+  assign free_valid = {free_pending_xq[1] & ~free_pending_xq[0], free_pending_xq[0]};
   assign free_entry = free_entry_xq;
 
   // S0 STAGE READ

@@ -203,7 +203,7 @@ module rse_crossing_checks;
             `RSE_DUT.g_merge[1].u_merge.credit_return_xq, `RSE_DUT.u_return.ret_pending_xq,
             `RSE_DUT.u_return.announce_valid_xq, `RSE_DUT.u_return.announce_entry_xq,
             `RSE_DUT.u_write_stage.req_pending_xq, `RSE_DUT.u_write_stage.req_entry_xq,
-            `RSE_DUT.u_write_stage.free_valid_xq, `RSE_DUT.u_write_stage.free_entry_xq}),
+            `RSE_DUT.u_write_stage.free_pending_xq, `RSE_DUT.u_write_stage.free_entry_xq}),
     .armed(host_armed), .host_rose, .reg_rose, .judged(judged[16]));
 
   rse_crossing_watch #(.WIDTH(2 * (LOCATION_BITS + 640)), .NAME("u_return.{g_capture[*].location_xq, skid_line_xq, r1_line_xq}"),
