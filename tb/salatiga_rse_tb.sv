@@ -1941,6 +1941,18 @@ module salatiga_rse_tb;
     $display("[%0d] merge_newer_entry_order: %0d of 12 lines in order", cycle, ordered);
   endtask
 
+  // writes_wrlat_N: the writes run with t_wrlat N, written while idle
+  task automatic test_writes_wrlat(input int wrlat);
+    timing_t t;
+    t = timing;
+    t.t_wrlat = wrlat;
+    reg_write32(REG_TIMING4, {8'(t.t_ccd_burst), 8'(t.t_wrlat), 8'(t.t_rddata_en), 8'(t.write_latency)});
+    wait_cycles(8);
+    program_timing(t);
+    $display("[%0d] writes_wrlat: t_wrlat %0d", cycle, t.t_wrlat);
+    test_writes();
+  endtask
+
   // Read-modify-write with device errors and marks
   function automatic coded_line_t two_device_error(input logic [31:0] key);
     coded_line_t pattern;
@@ -3019,7 +3031,11 @@ module salatiga_rse_tb;
       "resets": test_resets();
       "bank_rows": test_bank_rows();
       "host_reset_scrub": test_host_reset_scrub();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: begin
+        int wrlat;
+        if ($sscanf(test_name, "writes_wrlat_%d", wrlat) == 1) test_writes_wrlat(wrlat);
+        else fail($sformatf("unknown test %s", test_name));
+      end
     endcase
   endtask
 
