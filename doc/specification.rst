@@ -508,7 +508,8 @@ to its own 160-bit register. Two modes follow from this, chosen by t_wrlat.
 * Below t_wrlat 13 the line must be staged before its WR. The queue offers its
   oldest WR whose line is not fetched, and the gearbox takes it as a stage
   request in a cycle that is not a phase_host cycle, once fewer than two
-  fetched lines are still waiting for their last beat. The queue then grants
+  fetched lines are still waiting for their last beat. It takes at most one
+  in two clk_host cycles, as the write stage's skid needs. The queue then grants
   only its oldest WR, and only while that WR's line is in its slot, so WRs go
   in fetch order. A slot serves one WR in about t_wrlat + 15 cycles, so two
   WRs go in about 18 cycles at t_wrlat 3 and 27 at 12.

@@ -409,8 +409,19 @@ module rse_dfi_gearbox
   assign window = recent & ~(32'hffff_ffff << 5'(timing.wrlat - 8'd9));
   assign crowded = |(window & (window - 32'd1));
   assign write_ok = early_q ? stage_valid[write_granted[0]] : ~crowded;
+  // The write stage takes a subchannel's request at most every other clk_host cycle
+  logic fetch_last;
+
+  always_ff @(posedge clk_dfi) begin
+    if (rst_dfi) begin
+      fetch_last <= 1'b0;
+    end else if (~phase_host) begin
+      fetch_last <= fetch_take;
+    end
+  end
+
   assign fetch_room = 4'(write_requested - write_released) < 4'd2;
-  assign fetch_take = early_q & fetch_valid & ~phase_host & ~host_rst_dfi & fetch_room;
+  assign fetch_take = early_q & fetch_valid & ~phase_host & ~host_rst_dfi & fetch_room & ~fetch_last;
 
   for (genvar s = 0; s < 2; s++) begin : g_stage
     logic stage_clk;
