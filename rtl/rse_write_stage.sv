@@ -56,8 +56,8 @@ module rse_write_stage (
     !(stage_req_valid[1] && req_pending_xq[1] && req_pending_xq[0]));
 
   // FREE
-  // Timed like the stage read of a grant, sc1 one cycle late when both come together, which
-  // keeps the drain's schedule at t_wrlat 13 and up as it was with the free at the stage read.
+  // Timed like the stage read of a grant, sc1 one cycle late when both come together, so that
+  // in the late write mode an entry is freed in the cycle of its stage read.
   logic [1:0] free_pending_xq;
   logic [1:0][5:0] free_entry_xq;
 
