@@ -1046,10 +1046,11 @@ resets                                      each reset alone in mid-traffic, all
                                             cycle of a crossing; access in the first cycle
                                             after each; divided edges aligned to the root
                                             after every reset
-host-only reset                             queued work flushed; in the own run
-                                            host_reset_scrub of ``make bench-ports``,
-                                            no WR granted across a host reset is
-                                            poisoned, patrol write-backs included
+host-only reset                             queued work flushed; in the own runs
+                                            host_reset_scrub of ``make bench-ports``, at
+                                            the reset ``t_wrlat`` and at 3, no WR granted
+                                            across a host reset is poisoned, patrol
+                                            write-backs included
 registers                                   every register, access to a domain in reset,
                                             register reset during an access; host register
                                             reads at every clk_dfi offset across the end

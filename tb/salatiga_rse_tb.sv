@@ -1025,7 +1025,7 @@ module salatiga_rse_tb;
       w.measured = window_open;
       pending[key].push_back(w);
       if (residency_checked) residency_watch.push_back('{key, w.serial, w.accept_cycle});
-      accept_log.push_back('{key, w.serial, w.accept_cycle, (test_name != "resets" && test_name != "host_reset_scrub") ? bank_rows_setting : -1});
+      accept_log.push_back('{key, w.serial, w.accept_cycle, reset_run() ? -1 : bank_rows_setting});
       newest_serial[key] = w.serial;
       last_accept[key] = cycle + 1;
       if (window_open && cycle + 1 < window_end) begin
@@ -2903,12 +2903,21 @@ module salatiga_rse_tb;
     end
   endtask
 
-  // host_reset_scrub: host resets while the patrol writes back corrected lines and host WRs are granted
-  task automatic test_host_reset_scrub();
+  // host_reset_scrub: host resets while the patrol writes back corrected lines and host WRs are granted,
+  // at the reset t_wrlat or, as host_reset_scrub_wrlat_N, at t_wrlat N
+  task automatic test_host_reset_scrub(input int wrlat = 0);
     line_address_t a;
     int wait_length;
     int start;
+    timing_t t;
 
+    if (wrlat != 0) begin
+      t = timing;
+      t.t_wrlat = wrlat;
+      reg_write32(REG_TIMING4, {8'(t.t_ccd_burst), 8'(t.t_wrlat), 8'(t.t_rddata_en), 8'(t.write_latency)});
+      wait_cycles(8);
+      program_timing(t);
+    end
     write_mark(0, 8'd0, 0, 0);
     write_mark(1, 8'd0, 0, 0);
     for (int k = 0; k < 600; k++) begin
@@ -3005,6 +3014,11 @@ module salatiga_rse_tb;
     check_status_clean("resets");
   endtask
 
+  // Runs that reset the block in mid-traffic, where lost writes never get a WR
+  function automatic bit reset_run();
+    return test_name == "resets" || (test_name.len() >= 16 && test_name.substr(0, 15) == "host_reset_scrub");
+  endfunction
+
   // RESIDENCY CHECK
   // The bound holds for steady host writes. Runs whose traffic it cannot cover are named here.
   function automatic void choose_residency_check();
@@ -3013,9 +3027,10 @@ module salatiga_rse_tb;
     case (test_name)
       "refresh": residency_exemption = "offers with deadline 1 take every slot and starve the engine by design";
       "resets": residency_exemption = "resets in mid-traffic drop accepted writes and restart the drain";
-      "host_reset_scrub": residency_exemption = "host resets in mid-traffic drop accepted writes and restart the drain";
       default: ;
     endcase
+    if (reset_run() && test_name != "resets")
+      residency_exemption = "host resets in mid-traffic drop accepted writes and restart the drain";
     if (residency_exemption != "") residency_checked = 0;
   endfunction
 
@@ -3034,6 +3049,7 @@ module salatiga_rse_tb;
       default: begin
         int wrlat;
         if ($sscanf(test_name, "writes_wrlat_%d", wrlat) == 1) test_writes_wrlat(wrlat);
+        else if ($sscanf(test_name, "host_reset_scrub_wrlat_%d", wrlat) == 1) test_host_reset_scrub(wrlat);
         else fail($sformatf("unknown test %s", test_name));
       end
     endcase
