@@ -317,6 +317,7 @@ module salatiga_rse_tb;
   bit chase_scrub;                               // host writes follow scrub reads
   int chase_spacing;
   int chase_count;
+  bit poison_forbidden;                          // no WR of the phase may carry a poisoned codeword
   host_request_t delayed[$];
   int delayed_edge[$];
 
@@ -634,6 +635,9 @@ module salatiga_rse_tb;
     if (bad != 0)
       fail($sformatf("WR of %s: codewords %b carry check symbols that are neither valid nor poisoned",
                      key_text(key), bad));
+    if (poison_forbidden && poison != 0)
+      fail($sformatf("WR of %s (command at %0d): codewords %b are poisoned, but no read of the line was uncorrectable",
+                     key_text(key), e.command_cycle, poison));
 
     if (state.uncertain) begin
       check_uncertain(key, line, "WR after a reset");
@@ -1055,7 +1059,7 @@ module salatiga_rse_tb;
       w.measured = window_open;
       pending[key].push_back(w);
       if (residency_checked) residency_watch.push_back('{key, w.serial, w.accept_cycle});
-      accept_log.push_back('{key, w.serial, w.accept_cycle, (test_name != "resets" && test_name != "host_reset_ready") ? bank_rows_setting : -1});
+      accept_log.push_back('{key, w.serial, w.accept_cycle, reset_run() ? -1 : bank_rows_setting});
       newest_serial[key] = w.serial;
       last_accept[key] = cycle + 1;
       if (window_open && cycle + 1 < window_end) begin
@@ -2008,6 +2012,18 @@ module salatiga_rse_tb;
     end
     check_dram("merge_newer_entry_order");
     $display("[%0d] merge_newer_entry_order: %0d of 12 lines in order", cycle, ordered);
+  endtask
+
+  // writes_wrlat_N: the writes run with t_wrlat N, written while idle
+  task automatic test_writes_wrlat(input int wrlat);
+    timing_t t;
+    t = timing;
+    t.t_wrlat = wrlat;
+    reg_write32(REG_TIMING4, {8'(t.t_ccd_burst), 8'(t.t_wrlat), 8'(t.t_rddata_en), 8'(t.write_latency)});
+    wait_cycles(8);
+    program_timing(t);
+    $display("[%0d] writes_wrlat: t_wrlat %0d", cycle, t.t_wrlat);
+    test_writes();
   endtask
 
   // Read-modify-write with device errors and marks
@@ -3156,6 +3172,53 @@ module salatiga_rse_tb;
     end
   endtask
 
+  // host_reset_scrub: host resets while the patrol writes back corrected lines and host WRs are granted,
+  // at the reset t_wrlat or, as host_reset_scrub_wrlat_N, at t_wrlat N
+  task automatic test_host_reset_scrub(input int wrlat = 0);
+    line_address_t a;
+    int wait_length;
+    int start;
+    timing_t t;
+
+    if (wrlat != 0) begin
+      t = timing;
+      t.t_wrlat = wrlat;
+      reg_write32(REG_TIMING4, {8'(t.t_ccd_burst), 8'(t.t_wrlat), 8'(t.t_rddata_en), 8'(t.write_latency)});
+      wait_cycles(8);
+      program_timing(t);
+    end
+    write_mark(0, 8'd0, 0, 0);
+    write_mark(1, 8'd0, 0, 0);
+    for (int k = 0; k < 600; k++) begin
+      a = key_address(32'(k));
+      for (int sc = 0; sc < 2; sc++)
+        inject_stored(line_key(sc, a), device_error(random_range(0, 9), 8'(random32() | 1), {random32(), random32()}));
+    end
+    poison_forbidden = 1;
+    for (int round = 0; round < 12; round++) begin
+      reg_write32(REG_SCRUB_CTRL, 32'h801);
+      wait_length = random_range(200, 800);
+      start = cycle;
+      while (cycle - start < wait_length) begin
+        if (random_range(0, 99) < 20 && host_queue.size() < 4)
+          host_write(random32() & 1, random_address(), random_range(0, 1) ? 64'hFFFF_FFFF_FFFF_FFFF : random_partial(),
+                     random_line());
+        wait_host_edges(1);
+      end
+      set_reset_pins(0, 1, 0);
+      wait_host_edges(32);
+      release_reset_pins(0, 1, 0);
+      wait_ready($sformatf("host_reset_scrub round %0d", round));
+    end
+    reg_write32(REG_SCRUB_CTRL, 32'h0);
+    wait_host_edges(100);
+    drain();
+    poison_forbidden = 0;
+    settle_uncertain();
+    check_dram("host_reset_scrub");
+    check_status_clean("host_reset_scrub");
+  endtask
+
   task automatic test_resets();
     int choice;
     int length;
@@ -3216,7 +3279,7 @@ module salatiga_rse_tb;
     wait_cycles(200);
     test_host_reset_returns();
 
-    // Writes lost to a host reset go out poisoned without setting DFI_STATUS
+    // No write data goes missing across the resets
     check_status_clean("resets");
   endtask
 
@@ -3237,6 +3300,11 @@ module salatiga_rse_tb;
     end
   endtask
 
+  // Runs that reset the block in mid-traffic, where lost writes never get a WR
+  function automatic bit reset_run();
+    return test_name == "resets" || test_name == "host_reset_ready" || (test_name.len() >= 16 && test_name.substr(0, 15) == "host_reset_scrub");
+  endfunction
+
   // RESIDENCY CHECK
   // The bound holds for steady host writes. Runs whose traffic it cannot cover are named here.
   function automatic void choose_residency_check();
@@ -3245,10 +3313,12 @@ module salatiga_rse_tb;
     case (test_name)
       "refresh": residency_exemption = "offers with deadline 1 take every slot and starve the engine by design";
       "resets", "host_reset_ready":
-        residency_exemption = "resets in mid-traffic drop or poison accepted writes and restart the drain";
+        residency_exemption = "resets in mid-traffic drop accepted writes and restart the drain";
       "urgent_offer": residency_exemption = "offers with deadline 0 or 1 take every slot and starve the engine by design";
       default: ;
     endcase
+    if (reset_run() && test_name != "resets")
+      residency_exemption = "host resets in mid-traffic drop accepted writes and restart the drain";
     if (residency_exemption != "") residency_checked = 0;
   endfunction
 
@@ -3269,7 +3339,13 @@ module salatiga_rse_tb;
       "patrol_skip": test_patrol_skip();
       "refresh_prepared": test_refresh_prepared();
       "urgent_offer": test_urgent_offer();
-      default: fail($sformatf("unknown test %s", test_name));
+      "host_reset_scrub": test_host_reset_scrub();
+      default: begin
+        int wrlat;
+        if ($sscanf(test_name, "writes_wrlat_%d", wrlat) == 1) test_writes_wrlat(wrlat);
+        else if ($sscanf(test_name, "host_reset_scrub_wrlat_%d", wrlat) == 1) test_host_reset_scrub(wrlat);
+        else fail($sformatf("unknown test %s", test_name));
+      end
     endcase
   endtask
 
@@ -3364,6 +3440,7 @@ module salatiga_rse_tb;
     chase_scrub = 0;
     chase_spacing = 0;
     chase_count = 0;
+    poison_forbidden = 0;
     reg_busy = 0;
     reg_done = 0;
     reg_drop = 0;
