@@ -61,9 +61,12 @@ The checks are:
 
 The model leaves out the port and macro timing of R5 (the return's reserved slot), the
 occupancy limit and urgency, the data check of the correction path, and the window between
-the stage read and the send of the data. DRAM takes the line at the stage read, and a
-host-only reset poisons every line whose WR is granted and not yet read, which is the same
-outcome that the gearbox gives a staged line that it drops.
+the stage read and the send of the data. DRAM takes the line at the stage read, and the
+entry is freed there. The design frees an entry at its WR grant and reads the line after
+it, or before it below t_wrlat 13, and the model does not cover that order. A host-only
+reset in the model poisons every line whose WR is granted and not yet read. The design
+sends those lines with their data, so the model checks a weaker outcome there than the
+interface states.
 
 Slot-pipeline model
 -------------------
@@ -149,7 +152,8 @@ state, an urgent refresh is granted within tREFI of becoming urgent, and the mod
 reaches a state without a next cycle.
 
 The model leaves out tFAW, tCCD_L_WR, tWTR_S against tWTR_L, same-bank refresh (with one
-bank per bank group REFsb and REFab close the same banks), pulled-in refresh, engine
+bank per bank group REFsb and REFab close the same banks), the refresh's hold of the banks
+that its precharge prepared, pulled-in refresh, engine
 urgency, the offer's other deadlines, offers to rank 1, row conflicts between two line
 requests, and the clk_host side of the queue.
 
