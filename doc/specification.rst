@@ -1223,7 +1223,7 @@ RTL freeze
 
 The RTL was frozen at the state of commit ea0483c, with 12 merge entries and
 the outline derived in `Outline`_. From then on an RTL change needs a reason
-from a report, a review or a failing test. Three changes have been made since,
+from a report, a review or a failing test. Six changes have been made since,
 each for such a reason:
 
 * refresh that yields the rank to queued engine requests, and a drain with age
@@ -1233,7 +1233,15 @@ each for such a reason:
   failed on the frozen RTL;
 * the bank admission rule, the rate limit and the scrub claim's wait for a
   held row (run r24), for the residency misses of four bench runs at 12
-  entries and every run at 64 (see `Residency and occupancy`_).
+  entries and every run at 64 (see `Residency and occupancy`_);
+* the admission rule's pairwise bank and row equality held in registers (run
+  r31), for area, proven equal to the rule before it;
+* two line registers that the schedule does not need taken out (run r37),
+  from the register inventory of run r34;
+* the mends of eight faults found at the ports (run r41): the write path at
+  every t_wrlat and across a host reset, the patrol's entry share, wait and
+  bank hold, the refresh's hold of the banks that it prepared, the end of the
+  urgent hold, and the host port's ready at the start of a host reset.
 
 Synthesis and the layout were run again from the changed RTL, inside the
 outline, which stays fixed.
