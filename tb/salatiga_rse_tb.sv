@@ -2410,6 +2410,61 @@ module salatiga_rse_tb;
     check_status_clean("patrol_skip");
   endtask
 
+  // patrol_wait: steady host writes to one other row of the patrol's bank, at bank rows 2 and 0, where
+  // the admission rule does not keep that row out, then the patrol switched off while its request waits
+  task automatic test_patrol_wait();
+    logic [31:0] control;
+    logic [31:0] position;
+    logic [31:0] first_position;
+    line_address_t a;
+    line_address_t waiting;
+    bit read_before;
+    int settings[2] = '{2, 0};
+
+    reg_read32(REG_MERGE_CTRL, control);
+    foreach (settings[k]) begin
+      reg_write32(REG_MERGE_CTRL, {control[31:21], 2'(settings[k]), control[18:0]});
+      bank_rows_setting = settings[k];
+      reg_write32(REG_SCRUB_CTRL, {24'd20, 8'h01});
+      first_position = 32'hFFFF_FFFF;
+      for (int round = 0; round < 6; round++) begin
+        for (int i = 0; i < 1000; i++) begin
+          if (host_queue.size() < 8) begin
+            a = '0;
+            a.row = 18'h100;
+            a.col = 7'(random_range(0, 63));
+            host_write(0, a, random_partial(), random_line());
+          end
+          wait_host_edges(1);
+        end
+        reg_read32(REG_SCRUB_POS, position);
+        if (round == 1) first_position = position;
+      end
+      $display("[%0d] patrol_wait: bank rows %0d, patrol at position %0d after 6000 clk_host cycles (%0d at 2000), %0d host accepts",
+               cycle, settings[k], position, first_position, host_accepts);
+      if (position == first_position)
+        fail($sformatf("at bank rows %0d the patrol stayed at position %0d for 4000 clk_host cycles with the interval at 20",
+                       settings[k], position));
+
+      // Off while the request of sc0 waits behind the host row: the line it waits for is not read later
+      reg_write32(REG_SCRUB_CTRL, 32'h0);
+      reg_read32(REG_SCRUB_POS, position);
+      waiting = line_address_t'(position[30:0]);
+      read_before = scrub_seen.exists(line_key(0, waiting));
+      host_queue.delete();
+      drain();
+      wait_cycles(2000);
+      if (!read_before && scrub_seen.exists(line_key(0, waiting)))
+        fail($sformatf("scrub read of %s, the line whose request waited when SCRUB_CTRL[0] was cleared",
+                       key_text(line_key(0, waiting))));
+    end
+    reg_write32(REG_MERGE_CTRL, control);
+    bank_rows_setting = 1;
+    drain();
+    check_dram("patrol_wait");
+    check_status_clean("patrol_wait");
+  endtask
+
   // Refresh postponed and pulled in, both modes, offers against deadlines
   task automatic refresh_phase(input string what, input offer_mode_t mode, input int intervals);
     logic [31:0] value;
@@ -3315,6 +3370,7 @@ module salatiga_rse_tb;
       "resets", "host_reset_ready":
         residency_exemption = "resets in mid-traffic drop accepted writes and restart the drain";
       "urgent_offer": residency_exemption = "offers with deadline 0 or 1 take every slot and starve the engine by design";
+      "patrol_wait": residency_exemption = "bank rows 2 and 0, for which the specification gives no residency bound";
       default: ;
     endcase
     if (reset_run() && test_name != "resets")
@@ -3337,6 +3393,7 @@ module salatiga_rse_tb;
       "scrub_reserve": test_scrub_reserve();
       "patrol_residency": test_patrol_residency();
       "patrol_skip": test_patrol_skip();
+      "patrol_wait": test_patrol_wait();
       "refresh_prepared": test_refresh_prepared();
       "urgent_offer": test_urgent_offer();
       "host_reset_scrub": test_host_reset_scrub();
