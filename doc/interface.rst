@@ -774,10 +774,14 @@ request, also when the line is skipped. Both subchannels walk in step, and
 A line is skipped when it has a merge entry or a host write in the pipeline,
 or when no reserved entry or queue credit is free. The request waits while
 the merge buffer holds a line of another row of the same bank, host or scrub,
-or while a host write is being allocated. A waiting line counts as a row of
-its bank for ``host_req_ready``, so no further row of that bank is admitted
-before it. Otherwise an entry is reserved and a scrub RD is queued, at the
-lowest priority. The scrub line then holds its bank like a host line until
+while a host write to another row of that bank is in H1, or while a host
+write is being allocated. A waiting line counts as a row of its bank for
+``host_req_ready``, so no further row of that bank is admitted before it.
+Once a request has waited 255 clk_host cycles, ``host_req_ready`` is 0 until
+it is answered, so that the lines ahead of it drain at any bank rows setting.
+Clearing ``SCRUB_CTRL[0]`` withdraws a request that is not yet claimed.
+Otherwise an entry is reserved and a scrub RD is queued, at the lowest
+priority. The scrub line then holds its bank like a host line until
 its entry is released.
 
 * Clean line: the entry is released, nothing is written.

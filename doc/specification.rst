@@ -427,9 +427,9 @@ Scrub ordering
 
 * A scrub read is issued only for a line with no merge entry and no host write
   in H1 or H2, and only when a reserved entry and a credit are free.
-* The scrubber holds its request until the buffer answers. The claim waits
-  while an entry or a write in H1 or H2 holds another row of its bank (see
-  `Bank admission`_).
+* The scrubber holds its request until the buffer answers, or until
+  ``SCRUB_CTRL[0]`` is cleared. The claim waits while an entry or a write in
+  H1 or H2 holds another row of its bank (see `Bank admission`_).
 * The scrub line is compared at H1. A host write to it while it is in SCRUB
   cancels the write-back, and the host write allocates its own entry.
 * A corrected scrub line is written back through its reserved entry like an
@@ -883,8 +883,11 @@ The patrol takes part in the rule as a host line does. A scrub claim waits
 while any entry, host or scrub, or a write in H1 or H2 holds another row of
 its bank, so its reads never run ahead of a waiting line and never close a
 row between a line's RMW read and its WR. While it waits the request counts
-as a row of its bank, so no further row is admitted there and the wait ends
-once the lines already in the bank are written. From its claim the scrub line
+as a row of its bank, so at bank rows 1 no further row is admitted there and
+the wait ends once the lines already in the bank are written. At bank rows 0,
+2 and 3 lines of the row that holds the bank can keep coming, so a request
+that has waited 255 clk_host cycles closes the port until it is answered, and
+the lines ahead of it then drain. From its claim the scrub line
 holds its bank against the drain until it is released or written back. At
 bank rows 1 a host line therefore finds a host row or the patrol's row ahead
 of it, never both, and the patrol's row costs what a host row costs (RD, then
@@ -1098,7 +1101,11 @@ which requests collide:
   illegal command is issued on one rank with two banks in one bank group.
 
 Each counterexample becomes a bench run. A model that runs past five minutes
-is cut down, and this section then says what it leaves out.
+is cut down, and this section then says what it leaves out. Both models
+predate the mends of run r41: the merge-entry model frees an entry at its
+stage read, sends the granted lines of a host reset poisoned and has no early
+write mode or claim wait, and the slot model has no prepared refresh. The
+document Protocol models says what each leaves out.
 
 Own scripts
 -----------
@@ -1190,7 +1197,10 @@ more survivors. Two new checks catch those:
 * the precharge timer of one bank, by a PRE offered two cycles after an
   offered ACT in every bank of both subchannels, which must wait for tRAS.
 
-Five survive and stay listed here until a test catches them:
+The mends of run r41 brought two more survivors into the control draw. Both
+stay listed below.
+
+Seven survive and stay listed here until a test catches them:
 
 * the write-1-to-clear of the missing-data bits, which no input within the
   interface's rules can set. A WR is granted only when its line will be in its
@@ -1212,6 +1222,17 @@ Five survive and stay listed here until a test catches them:
   lets an owed refresh take its next set. The flag is also cleared whenever
   the rank's queue runs empty, which at bank rows 1 happens often, so
   postponement stays within four and no port shows the change;
+* (control draw) the busy term of the scrub claim stuck off, so that a line
+  with an open entry or a host write in H1 is claimed as well as skipped. A
+  bench phase that wrote full lines just ahead of the patrol was tried: the
+  testbench takes a read of a line with a pending host write for an RMW read,
+  so a scrub read whose host write arrived just after the claim, which the
+  interface allows, failed the unchanged RTL too, and the phase was not kept;
+* (control draw) one rank's refresh flag stuck set, so that an owed refresh
+  that is not urgent is never taken while the rank has queued engine
+  requests. The interface sets only an upper limit there (at most one refresh
+  between engine CAS commands), and postponement still ends at four, where the
+  refresh becomes urgent, so no port shows a broken rule;
 * (control draw) the urgent-refresh hold of an engine command stuck off for
   one bit of its rank. The queue removes a held rank's commands from its ready
   bits one cycle later, so the arbiter's hold only matters for a pick made in

@@ -587,6 +587,7 @@ module rse_merge_buffer
   logic [RW-1:0] row_limit;
   logic [N-1:0] reserving;
   logic scrub_ask;                             // request not answered yet
+  logic scrub_starved;                         // claim waited too long, port closed
   logic scrub_busy;                            // line in the buffer or at H1
 
   always_comb begin
@@ -732,7 +733,7 @@ module rse_merge_buffer
   assign reserve_limit = 8'(N) - 8'(scrub_reserve);
   assign limit = (8'(occupancy_limit) < reserve_limit) ? 8'(occupancy_limit) : reserve_limit;
   assign committed = 8'(occupancy) - 8'(patrol_used) + 8'(inflight_writes);
-  assign accept_ok = (committed < limit) & (committed < rate_limit) & bank_room;
+  assign accept_ok = (committed < limit) & (committed < rate_limit) & bank_room & ~scrub_starved;
 
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
@@ -762,6 +763,22 @@ module rse_merge_buffer
   assign scrub_wait = scrub_held | do_alloc;
   assign scrub_room = (8'(patrol_used) < (8'(N) - limit)) & credit_ok & (|ent_free);
   assign claim_now = scrub_ask & ~scrub_busy & ~scrub_wait & scrub_room;
+
+  // WAIT BOUND
+  // At bank rows 0, 2 or 3 the admission rule lets lines of the row that holds the bank keep
+  // coming, so a claim that has waited 255 clk_host cycles closes the port until it is answered.
+  // The lines in the bank then drain and the claim follows.
+  logic [7:0] scrub_wait_count;
+
+  always_ff @(posedge clk_host) begin
+    if (rst_host || !(scrub_ask && !scrub_busy && scrub_wait)) begin
+      scrub_wait_count <= '0;
+    end else if (!scrub_starved) begin
+      scrub_wait_count <= scrub_wait_count + 8'd1;
+    end
+  end
+
+  assign scrub_starved = &scrub_wait_count;
 
   always_ff @(posedge clk_host) begin
     if (rst_host) begin

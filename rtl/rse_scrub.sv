@@ -41,12 +41,15 @@ module rse_scrub (
       outstanding <= 2'b00;
     end else if (fire) begin
       outstanding <= 2'b11;
+    end else if (!enable) begin
+      outstanding <= 2'b00;
     end else begin
       outstanding <= outstanding & ~scrub_req_done;
     end
   end
 
-  assign scrub_req_valid = outstanding;
+  // Clearing the enable withdraws a request that is not yet claimed
+  assign scrub_req_valid = outstanding & {2{enable}};
   assign scrub_req_addr = position;
 
   // PATROL POSITION
