@@ -252,3 +252,28 @@ Later changes
      - medium
      - The location of sc0 is captured again. The comments and the Returns table were corrected, the miter's R4 check, which could not fail, was dropped in favour of its macro write checks, and the assertion compares with ``===``.
      - Reading, the crossing-check bench (12 runs) and a shadow checker of the old capture and R4 registers bound into four bench runs, with no mismatch, run from a build folder and not committed; run r37
+   * - C21
+     - A host-domain reset wrote the poisoned line for WRs granted before the clk_dfi side learned of the reset, patrol write-backs of correctable lines among them, and the gearbox dropped lines already staged for granted WRs (port check of release 1.3). This replaces the fix of S3 for granted WRs.
+     - high
+     - The write stage has no reset and empties itself within three clk_host cycles. The gearbox keeps the lines of granted WRs and cancels only the fetches of WRs that the queue drops, so every granted WR carries its line.
+     - bench: ``host_reset_scrub`` at t_wrlat 14 and 3 (``make bench-ports``), run r41
+   * - C22
+     - Below t_wrlat 13 a line reached the gearbox after its first beat had to leave, and above 14 a third line overran the two staged lines (C19).
+     - high
+     - From t_wrlat 13 up, a window count of recent WR grants enters the queue's registered ready bits. Below 13 the queue fetches the line of its oldest WR first and grants that WR only once the line is staged. Merge entries are freed at the WR grant.
+     - range-limit bench at t_wrlat 3, 12, 13 and 34, bench ``writes_wrlat_N``, run r41
+   * - C23
+     - The patrol took more entries than its reserve, since ``committed`` counted scrub entries against the host's limit, and skipped lines of a bank under host traffic for a reason the interface does not give. Host lines of another row then waited over 256 cycles behind the patrol's reads and write-backs (port check of release 1.3).
+     - high
+     - The patrol is held to the entries above the host share. A claim waits, without skipping, while a line of another row of its bank is pending, counts as a row in the admission rule meanwhile, and holds its bank from its claim.
+     - bench: ``scrub_reserve``, ``patrol_residency``, ``patrol_skip``, run r41
+   * - C24
+     - The engine and offers activated banks that a refresh had prepared, and an offer was refused in the second slot after an urgent refresh because ``hold`` fell a cycle late (port check of release 1.3).
+     - high
+     - A registered prepared state per rank and bank index masks ACTs of the queue and of offers until the refresh's REF, and the hold comes from the next credit value. The sign-off workload then gives 12.06 cycles per partial write and a residency window of 186 (11.96 and 171 before), since lines that reach a prepared bank wait for its REFsb.
+     - bench: ``refresh_prepared``, ``urgent_offer`` and an ACT check in every run, run r41
+   * - C25
+     - Review of C21 to C24 by a reader who had no part in them. At bank rows 0, 2 or 3 a waiting scrub claim could wait as long as host writes to the row that held its bank kept coming, so the patrol stopped (10,000 clk_host cycles at interval 20 in the reader's run), and clearing ``SCRUB_CTRL[0]`` left a waiting request in place, which was claimed after the patrol was off. Two document statements and the models' notes no longer matched the RTL. No fault was found in the write path, the refresh or the counters.
+     - medium
+     - A claim that has waited 255 clk_host cycles closes the port until it is answered, and clearing ``SCRUB_CTRL[0]`` withdraws a request that is not yet claimed. The interface, the specification and the models' notes were corrected.
+     - bench: ``patrol_wait`` at bank rows 2 and 0 (``make bench-ports``)
