@@ -117,6 +117,27 @@ to 12.00 cycles and 161 to 177 cycles, with seeds 4 and 5 faster. A PREsb
 delayed until the previous REFsb's tREFSBRD had nearly run out was tried and
 was no better (12.222 and 200 at seed 1), and it was not kept.
 
+The bench target of ``make ci`` now passes coverage to the sign-off command
+as well. Its run on commit b3d3d57 (the RTL of 3a3f1b5) gave:
+
+================================  ==================================================
+group                             result
+================================  ==================================================
+lock, design, bench               pass
+coverage                          pass, 98.6% of lines and 97.8% of branches by the
+                                  design's own bench
+mutants                           pass, 86.7% of the draw of all logic and 85.0% of
+                                  the control draw (bars 85% and 70%); survivors 2,
+                                  12, 17 and 20 (all) and 90, 94 and 95 (control)
+================================  ==================================================
+
+Survivors 94 (a rank's refresh flag stuck set) and 95 (the scrub claim's busy
+term stuck off) are new with the mends, and the specification lists them with
+the others. A scrub-run phase with full writes just ahead of the patrol was
+written for 95. It failed the unchanged RTL as well, because the testbench
+takes a read of a line with a pending host write for an RMW read, and it was
+not kept.
+
 Not covered: the sign-off bench runs at the reset timing values only, so the
 early write mode (t_wrlat below 13) and the WR window above 14 are exercised
 by the own benches alone. The Murphi model of the merge entry still frees
