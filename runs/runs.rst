@@ -359,7 +359,7 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - 88,694 synthesized / 110,803 routed
      - 16,705 placed, 17,764 routed (cells and taps)
-     - `admission and area <r31_admission_area.rst>`_, `r31 paths <r31_worst_paths.txt>`_, `r31 summary <r31_layout_summary.txt>`_, `edge simulation <r31_edge_sim.txt>`_
+     - `admission and area <r31_admission_area.rst>`_, `r31 paths <r31_worst_paths.txt>`_, `r31 summary <r31_layout_summary.txt>`_, `r31 edge simulation <r31_edge_sim.txt>`_
    * - r32
      - 2f0b492
      - whole recorded sign-off from a clean checkout, release 1.2: SIGNOFF OPEN (28 groups pass, goals open on the listed partial-write interval)
@@ -381,7 +381,7 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - not read
      - not read
-     - `DRC windows <r33_drc_windows.rst>`_
+     - `r33 DRC windows <r33_drc_windows.rst>`_
    * - r34
      - 54481cc
      - reading of the RTL against the schedule on the layout of r31, stage slacks at SS: 1,881 flops not needed, 67.1% placed without them
@@ -459,3 +459,25 @@ adjusted capacity; area is standard-cell area in um2.
      - not read
      - not read
      - `r40 DRC windows <r40_drc_windows.rst>`_
+   * - r41
+     - 3a3f1b5
+     - RTL: eight port faults mended, each with a test that fails on release 1.3; sign-off bench, port runs, range-limit bench, crossing checks, admission proof
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `r41 port faults <r41_port_faults.rst>`_
+   * - r42
+     - 82830c0
+     - layout from synthesis, flow of release 1.3: final GDS, views
+     - +36.3
+     - 0
+     - +4.6 (shift, FF, flow with its 3 ps)
+     - 11 (listed)
+     - 0
+     - 90,519 synthesized / 110,732 routed
+     - 16,579 placed, 17,562 routed (cells and taps)
+     - `r42 layout <r42_layout.rst>`_, `r42 paths <r42_worst_paths.txt>`_, `r42 summary <r42_layout_summary.txt>`_
