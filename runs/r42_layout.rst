@@ -82,6 +82,10 @@ Pictures
 ``r42_clock_clk_host.png``, ``r42_clock_clk_reg.png`` and
 ``r42_congestion.png``.
 
-Not run on this layout: the timed simulation of the divided edges
-(``make edge-sim``), the hold comparison with sign-off and the DRC seeds
-beyond the release run. The sign-off run on it is r43.
+The timed simulation of the divided edges (``make edge-sim``) passes on this
+layout at SS and FF. It watches 90 clock pins, all 40 SRAM clock pins among
+them, and finds every clk_host edge within -2.9 to +35.2 ps of its root edge
+at SS and -1.4 to +25.5 ps at FF, with at most 21.7 and 17.9 ps of skew at a
+crossing pair (``r42_edge_sim.txt``). The sign-off run on this layout is r43,
+and the hold comparison with it is ``r43_hold_compare.txt``. The DRC seeds
+beyond the release run were not run on this layout.

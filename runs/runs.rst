@@ -480,4 +480,15 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - 90,519 synthesized / 110,732 routed
      - 16,579 placed, 17,562 routed (cells and taps)
-     - `r42 layout <r42_layout.rst>`_, `r42 paths <r42_worst_paths.txt>`_, `r42 summary <r42_layout_summary.txt>`_
+     - `r42 layout <r42_layout.rst>`_, `r42 paths <r42_worst_paths.txt>`_, `r42 summary <r42_layout_summary.txt>`_, `r42 edge simulation <r42_edge_sim.txt>`_
+   * - r43
+     - 82830c0
+     - whole recorded sign-off from a clean checkout, release 1.4: SIGNOFF OPEN (28 groups pass, goals open on the listed partial-write interval)
+     - +36.6
+     - 0
+     - +6.5 (shift, FF)
+     - not read
+     - 0
+     - 90,497 (sign-off count)
+     - 17,358
+     - `release 1.4 <release_1.4.rst>`_, `r43 excerpt <r43_signoff.txt>`_, `r43 hold compare <r43_hold_compare.txt>`_
