@@ -9,7 +9,7 @@ the chip grid's M8 and M9 straps drawn over it. These notes give what the chip
 needs to place, clock, reset, time, power and test it. Port protocols are in
 *Salatiga-RSE: the interface*.
 
-The current layout is that of run r38. It holds the RTL with the five changes
+The current layout is that of run r42. It holds the RTL with the six changes
 made after the freeze. Refresh yields the rank to queued engine requests, and
 the drain picks the oldest entry, forms rank batches and holds a line's bank
 against lines to other rows of it (run r20). The marks table forwards an
@@ -21,13 +21,18 @@ admission rule keeps the bank and row equality of each pair of stored entries
 in registers, written when an entry loads its tag, with the same behaviour at
 every port (run r31). The return path reads the line of an sc0 return
 straight from the gearbox, and one R4 data register serves both merge buffers,
-with the same behaviour at every port (run r37). Run r38 laid the block out
-from synthesis inside the same outline, with the SRAM clock buffers beside
-their leaves, the flow timed on the sign-off extraction, the scan chains
-stitched by clock leaf after the tree and the port reference registers picked
-as sign-off picks them. Figures marked r38 are read from that layout (*Runs*,
-record r38), and figures marked r39 come from the whole sign-off run on it. The
-views in ``views/`` are built from the same layout.
+with the same behaviour at every port (run r37). Eight faults found at the
+ports were mended (run r41): every granted WR carries its line at every
+``t_wrlat`` and across a host reset, the patrol keeps to its reserve, waits
+for a held bank and holds its own, no ACT reaches a bank that a refresh has
+prepared, the urgent hold ends with its REF, and ``host_req_ready`` is 0 from
+edge 4 of a host reset. Run r42 laid the block out from synthesis inside the
+same outline with the flow of the layout before it. Figures marked r42 are
+read from that layout (*Runs*, record r42), and figures marked r43 come from
+the whole sign-off run on it. The views in ``views/`` are built from the same
+layout. A later RTL change bounds the wait of a scrub claim and withdraws an
+unclaimed request when the patrol is switched off (design review row C25); it
+is not in this layout.
 
 Pins
 ====
@@ -61,29 +66,29 @@ must stay one group at the chip level, with no clock groups or false paths
 among them.
 
 Insertion is the largest arrival at register clock pins from the ``clk_dfi``
-pin, in the functional mode (r38, project clock report).
+pin, in the functional mode (r42, project clock report).
 
 ==========  ========  =========================  ==========================  =========
 clock       period    insertion at SS            insertion at FF             limit
 ==========  ========  =========================  ==========================  =========
-clk_dfi     909 ps    339.0 ps                   207.2 ps                    380 ps
-clk_host    1818 ps   331.6 ps, SRAMs 340.3 ps   214.2 ps, SRAMs 222.0 ps    450 ps
-clk_reg     3636 ps   318.0 ps                   192.9 ps                    450 ps
+clk_dfi     909 ps    324.2 ps                   197.5 ps                    380 ps
+clk_host    1818 ps   334.7 ps, SRAMs 346.1 ps   208.5 ps, SRAMs 213.9 ps    450 ps
+clk_reg     3636 ps   310.5 ps                   187.3 ps                    450 ps
 scan_clk    10 ns     shift mode only
 ==========  ========  =========================  ==========================  =========
 
-Skew inside a domain, SRAM clock pins included, is at most 37.7 ps at SS
-(clk_host) and 33.6 ps at FF, and between crossing flops at most 18.5 ps at SS
-and 19.6 ps at FF (r38). The SRAM figures rest on the SRAMs' typical-only
+Skew inside a domain, SRAM clock pins included, is at most 38.9 ps at SS
+(clk_host) and 26.9 ps at FF, and between crossing flops at most 29.3 ps at SS
+and 21.5 ps at FF (r42). The SRAM figures rest on the SRAMs' typical-only
 views. The Liberty views include these
 insertions in their arcs, and the chip's tree must allow for them.
 
 A timed simulation of the divided edges on the extracted layout, with each
-reset pin asserted in turn, passes at SS and FF. It watches 89 clock pins, all
+reset pin asserted in turn, passes at SS and FF. It watches 90 clock pins, all
 40 SRAM clock pins among them, beside the earliest and latest flops of each
-tree. It finds every watched clk_host edge within -16.2 to +20.1 ps of its root
-edge at SS and -6.1 to +26.5 ps at FF, and at most 5.8 ps (SS) and 15.4 ps (FF)
-of skew at a crossing pair (r38).
+tree. It finds every watched clk_host edge within -2.9 to +35.2 ps of its root
+edge at SS and -1.4 to +25.5 ps at FF, and at most 21.7 ps (SS) and 17.9 ps
+(FF) of skew at a crossing pair (r42, ``runs/r42_edge_sim.txt``).
 
 The phase outputs tell logic outside which clk_dfi edges are divided edges.
 Both are registered clk_dfi outputs with a budget of 450 ps.
@@ -101,13 +106,13 @@ chip launches host port inputs on the clk_dfi edges that end a ``phase_host``
 cycle and register port inputs on those that end a ``phase_reg`` cycle, and
 captures the outputs on the same edges. In the Liberty views the two outputs
 follow ``clk_dfi`` by these delays, at the smallest slew and load of their
-tables (r38):
+tables (r42):
 
 ==============  ====================  ====================
 output          SS                    FF
 ==============  ====================  ====================
-``phase_host``  539.28 to 542.20 ps   311.60 to 312.31 ps
-``phase_reg``   443.44 to 447.79 ps   250.96 to 251.93 ps
+``phase_host``  424.98 to 433.64 ps   235.79 to 237.56 ps
+``phase_reg``   401.59 to 403.27 ps   231.82 to 232.72 ps
 ==============  ====================  ====================
 
 Crossings inside the block
@@ -132,9 +137,9 @@ clk_host, clk_reg   launch only in phase_reg_host   2, start    1, start
                     cycles
 ==================  ==============================  ==========  ==========
 
-The worst slack in the report is +326.9 ps setup (clk_dfi to clk_reg) and
-+52.0 ps hold (clk_host to clk_dfi) at SS, and +580.4 ps setup and +19.6 ps
-hold (both clk_dfi to clk_reg) at FF (r38). No synchronizer
+The worst slack in the report is +244.8 ps setup (clk_dfi to clk_host) and
++60.2 ps hold (clk_host to clk_dfi) at SS, and +510.6 ps setup and +20.1 ps
+hold (both clk_dfi to clk_host) at FF (r42). No synchronizer
 sits among the three clocks, so the chip's crossing check should treat them as
 one synchronous group and look only at the three reset pins.
 
@@ -204,7 +209,7 @@ other ports, shift mode        all     scan_clk  0 to 4.0 ns        0 to 4.0 ns
 =============================  ======  ========  =================  =================
 
 ``test_mode`` is held by case analysis in both modes and carries no budget.
-The sign-off of r38 (run r39) timed every port against these budgets at SS, TT and FF,
+The sign-off of r42 (run r43) timed every port against these budgets at SS, TT and FF,
 and its slack and constrained groups pass.
 
 Power
@@ -219,14 +224,14 @@ rails on M1 and M2 and straps on M5 to M7.
 ==============================  ==================================  ======
 figure                          value                               run
 ==============================  ==================================  ======
-power, sustained workload, TT   116.0 mW                            r39
-supply current at 0.7 V         about 166 mA per rail               r39
-static IR drop, VDD             1.74% (12.2 mV), limit 3%           r39
-static IR drop, VSS             1.76% (12.3 mV), limit 3%           r39
+power, sustained workload, TT   116.0 mW                            r43
+supply current at 0.7 V         about 166 mA per rail               r43
+static IR drop, VDD             1.73% (12.1 mV), limit 3%           r43
+static IR drop, VSS             1.75% (12.3 mV), limit 3%           r43
 ==============================  ==================================  ======
 
-The figures come from the sign-off command's power and IR groups on the r38
-layout (run r39). Their activity is the sustained workload at seed 1 on the
+The figures come from the sign-off command's power and IR groups on the r42
+layout (run r43). Their activity is the sustained workload at seed 1 on the
 routed netlist. The worst drop of both rails lies at the data7 SRAM of sc0,
 at (254.1, 50.9) um.
 
@@ -279,18 +284,18 @@ Scan
 ====
 
 Full scan has 16 chains, each inside one clock domain. Chain *i* runs from
-``scan_in[i]`` to ``scan_out[i]`` (r38):
+``scan_in[i]`` to ``scan_out[i]`` (r42):
 
 ==========  =========  ===============
 chains      domain     flops per chain
 ==========  =========  ===============
-0 to 4      clk_host   1,625 or 1,626
-5 to 14     clk_dfi    1,623 or 1,624
+0 to 4      clk_host   1,635 or 1,636
+5 to 14     clk_dfi    1,634 or 1,635
 15          clk_reg    140
 ==========  =========  ===============
 
 The scan flops have only an inverting output, so a chain inverts from flop to
-flop. A shift takes 1,626 scan_clk cycles. Within each chain the flops follow
+flop. A shift takes 1,636 scan_clk cycles. Within each chain the flops follow
 one another leaf by leaf of the clock tree. Each ``scan_out`` is gated by
 ``test_mode`` and is low in the functional mode.
 
@@ -301,19 +306,20 @@ clock glitch. In shift every flop runs on ``scan_clk`` at up to 100 MHz, the
 synchronized resets are held inactive and the SRAM enables are held low. To
 leave, ``scan_en`` goes to 0 first and ``test_mode`` last. The constraints have
 no capture mode, so capture pulses are not timed by the views. The worst shift
-hold is +4.4 ps at FF in the flow (r38), which adds 3 ps of hold uncertainty
-of its own, and +23.5 ps at SS and +6.1 ps at FF (input ``dfi1_rddata[146]``)
-in the sign-off of r38 (run r39). The flow's 20 worst hold ends of each mode
-at FF are compared with the sign-off command's in *Runs*, record r39. No end
-reads better in the flow: the functional ends read 3.0 ps worse, the margin,
-and the shift mode's input ends 1.6 to 2.3 ps worse.
+hold is +4.6 ps at FF in the flow (r42), which adds 3 ps of hold uncertainty
+of its own, and +25.4 ps at SS and +6.5 ps at FF (input ``dfi0_rddata[25]``)
+in the sign-off of r42 (run r43). The flow's 20 worst hold ends of each mode
+at FF are compared with the sign-off command's in *Runs*, record r43. No end
+reads better in the flow: the functional register ends read 3.0 ps worse, the
+margin, the register port's inputs 9.4 ps worse, and the shift mode's ends up
+to 3.0 ps worse.
 
 Open items
 ==========
 
-* Partial-write throughput is 11.96 clk_host cycles per partial write against
-  the goal of 4.0 at the 12 merge entries of this block, and 11.43 to 12.61
-  over workload seeds 1 to 5; 11.89 to 12.50 at 64 entries (run r24). The bank
+* Partial-write throughput is 12.06 clk_host cycles per partial write against
+  the goal of 4.0 at the 12 merge entries of this block (run r43), and 11.29
+  to 13.05 over workload seeds 1 to 5; 11.54 to 13.05 over seeds 1 to 3 at 64 entries (run r43). The bank
   admission rule at its reset value of 1 holds the buffer to about ten lines
   for random addresses, and their round trip sets the rate. With
   ``MERGE_CTRL`` bank rows at 0 the schedule gives 7.77 at 12 entries and 4.90
@@ -324,10 +330,17 @@ Open items
   (*Salatiga-RSE: the interface*, section *Ready*).
 * At 64 entries the full-write run of ``make bench64`` fails the residency
   check: its lines share one row per bank, so the bank rule does not act, the
-  rate limit lets about 50 lines in, and writes wait up to 337 clk_host
+  rate limit lets about 50 lines in, and writes wait up to 343 clk_host
   cycles. The sustained workload at 64 entries keeps every write under 256.
-* Five mutants of the sign-off command's draw survive, each with its reason in
+* Seven mutants of the sign-off command's draw survive, each with its reason in
   *Salatiga-RSE: specification*, section *Mutants*.
+* The refresh holds the banks that its precharge prepared until its REF, so a
+  line that reaches such a bank waits for the REFsb and tRFCsb. This made the
+  sustained workload slower than in the layout before (12.06 against 11.96
+  clk_host cycles per partial write, residency window 186 against 171).
+* The RTL after this layout bounds the wait of a scrub claim at 255 clk_host
+  cycles and withdraws an unclaimed request when ``SCRUB_CTRL[0]`` is
+  cleared (design review row C25). The next layout takes that change.
 * Power and IR drop, and every timing figure at an SRAM pin, are estimates
   until the SRAMs get views at SS and FF.
 * Below ``t_wrlat`` 13 each line is staged before its WR, and two WRs of a
@@ -335,9 +348,10 @@ Open items
   go in ``t_wrlat`` − 6 cycles. Write-heavy traffic is slower at those
   settings than at the reset value.
 * The DRC deck of the sign-off command checked 367 of the die's 378 windows in
-  30 runs with no violation, and left the markers in the rules that stock
-  blocks also break unjudged (runs r39 and r40). The 11 windows left lie over
-  the two log SRAMs.
-* Utilization of the fixed outline is 67.8% at placement and 71.3% after
-  routing, inside the floorplan check's 66 ± 2% but above the 66% it was
-  sized for (run r38).
+  30 runs on the layout before this one with no violation (runs r39 and
+  r40). On this layout the release run checked 76 windows with no violation
+  (run r43), and the further seeds were not run. Markers in the rules that
+  stock blocks also break are not judged.
+* Utilization of the fixed outline is 68.7% at placement and 71.7% after
+  routing, above the floorplan check's 66 ± 2% and the 66% it was sized for
+  (run r42).

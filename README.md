@@ -102,7 +102,7 @@ Open, each with its figure and cause in `signoff/pending` unless noted:
   register inventory of run r34 names 729 flops that the schedule does not
   need, about 266 um2, which were not taken.
 * At 64 merge entries the full-write run of `make bench64` fails the
-  residency check (337 clk_host cycles): its lines share one row per bank, so
+  residency check (343 clk_host cycles, run r43): its lines share one row per bank, so
   the bank rule does not act and the rate limit lets about 50 lines in. The
   sustained workload at 64 entries keeps every write under 256.
 * The last global route before detailed routing leaves 11 gcell edges one
@@ -146,7 +146,7 @@ and are estimates.
 | merge entries | 12 to 64 | 12, the value nearest 82,000 cells | r02 |
 | partial-write interval | at most 4.0 clk_host cycles | 12.06 at 12 entries with the sustained workload of the specification, section Throughput bound (miss); release 1.3: 11.96 | r43, r39 |
 | full-write interval | | 6.13 at 12 entries | r43 |
-| residency | under 256 clk_host cycles | window 186 at 12 entries (release 1.3: 171); every write of every bench run under 256; 64 entries: full-write run 337 (miss) | r43, r41 |
+| residency | under 256 clk_host cycles | window 186 at 12 entries (release 1.3: 171); every write of every bench run under 256; 64 entries: workloads 195 to 209, full-write run 343 (miss) | r43 |
 | timing register ranges | interface ranges | every range-limit run passes, t_wrlat 3, 12, 13 and 34 included | r41 |
 | static IR drop | 3% per rail | VDD 1.73% (12.1 mV), VSS 1.75% (12.3 mV) at 116.0 mW | r43 |
 | DRC, LVS | clean | clean as the sign-off command runs them, DRC on 76 of 378 windows by the release run, LVS traced on the whole GDS | r43 |
