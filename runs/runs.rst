@@ -492,3 +492,14 @@ adjusted capacity; area is standard-cell area in um2.
      - 90,497 (sign-off count)
      - 17,358
      - `release 1.4 <release_1.4.rst>`_, `r43 excerpt <r43_signoff.txt>`_, `r43 hold compare <r43_hold_compare.txt>`_
+   * - r44
+     - b4eaffb
+     - scrub wait bound (design review C25): flow from synthesis through GDS and the CI bench with coverage and mutants; not a release layout
+     - +35.7
+     - 0
+     - +6.3 (shift, FF, flow with its 3 ps)
+     - 10 (listed)
+     - 0
+     - not read
+     - not read
+     - `r44 scrub wait <r44_scrub_wait.rst>`_

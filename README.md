@@ -55,8 +55,11 @@ as host writes to the row holding its bank kept coming, and that switching
 the patrol off left a waiting request in place. A claim that has waited 255
 clk_host cycles now closes the host port until it is answered, and clearing
 `SCRUB_CTRL[0]` withdraws an unclaimed request (test `patrol_wait`). That
-change is not in layout r42 or sign-off r43. `make ci` lays it out through
-detailed routing.
+change is not in layout r42 or sign-off r43. Run r44 laid it out through the
+flow with timing met and ran the CI bench on it, with the same coverage bars,
+mutant survivors and bench figures
+([runs/r44_scrub_wait.rst](runs/r44_scrub_wait.rst)); the next release
+layout takes it.
 
 The block is not signed off. The sign-off command ends SIGNOFF OPEN with 28
 groups passing and one open, the goals group, on the partial-write interval
