@@ -22,6 +22,7 @@ module rse_merge_buffer_miter
   input  logic [511:0] h3_data,
   input  logic [2:0] inflight_writes,
   input  logic port_open,
+  input  logic port_shut,
   input  logic [1:0] credit_return,
   input  logic wb_valid,
   input  logic [5:0] wb_entry,
@@ -42,6 +43,7 @@ module rse_merge_buffer_miter
   // BOTH COPIES
   logic [6:0] occupancy_ref, occupancy_new;
   logic accept_ok_ref, accept_ok_new;
+  logic [1:0][3:0] held_groups_ref, held_groups_new;
   logic probe_hit_ref, probe_hit_new;
   logic lreq_valid_ref, lreq_valid_new;
   line_req_t lreq_ref, lreq_new;
@@ -67,6 +69,8 @@ module rse_merge_buffer_miter
     .h1_valid, .h1_write, .h1_line, .h2_valid, .h2_write, .h2_line,
     .h3_valid, .h3_write, .h3_be, .h3_data, .inflight_writes, .port_open,
     .accept_ok(accept_ok_ref),
+    .port_shut,
+    .held_groups(held_groups_ref),
     .probe_hit(probe_hit_ref),
     .lreq_valid(lreq_valid_ref),
     .lreq(lreq_ref),
@@ -89,6 +93,8 @@ module rse_merge_buffer_miter
     .h1_valid, .h1_write, .h1_line, .h2_valid, .h2_write, .h2_line,
     .h3_valid, .h3_write, .h3_be, .h3_data, .inflight_writes, .port_open,
     .accept_ok(accept_ok_new),
+    .port_shut,
+    .held_groups(held_groups_new),
     .probe_hit(probe_hit_new),
     .lreq_valid(lreq_valid_new),
     .lreq(lreq_new),
@@ -118,6 +124,7 @@ module rse_merge_buffer_miter
   // OUTPUTS
   always_comb begin
     accept_ok_port_check: assert (accept_ok_ref == accept_ok_new);
+    held_groups_port_check: assert (held_groups_ref == held_groups_new);
     occupancy_port_check: assert (occupancy_ref == occupancy_new);
     probe_hit_port_check: assert (probe_hit_ref == probe_hit_new);
     lreq_valid_port_check: assert (lreq_valid_ref == lreq_valid_new);

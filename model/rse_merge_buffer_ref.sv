@@ -30,6 +30,8 @@ module rse_merge_buffer_ref
   input  logic [2:0] inflight_writes,          // writes at the port and in H1 to H3
   input  logic port_open,                      // host_req_ready: a request may be accepted now
   output logic accept_ok,
+  input  logic port_shut,                      // the port stays closed: no write can merge
+  output logic [1:0][3:0] held_groups,         // per rank and bank index, a line is held
   output logic probe_hit,
 
   // LINE REQUESTS
@@ -533,7 +535,7 @@ module rse_merge_buffer_ref
       .free_valid(free_valid),
       .free_index(free_entry),
       .urgent_age(urgent_age),
-      .hold_off(at_limit),
+      .hold_off(at_limit | port_shut),
       .is_free(ent_free[i]),
       .is_open(ent_open[i]),
       .is_complete(ent_complete[i]),
@@ -650,6 +652,18 @@ module rse_merge_buffer_ref
         row_count[i] = row_count[i] + RW'(row_first[j] & same_bank[i][j]);
       end
       if (adm_valid[i] && bank_rows != 2'd0 && (row_count[i] > row_limit)) bank_room = 1'b0;
+    end
+  end
+
+  // HELD BANK INDICES
+  always_ff @(posedge clk_host) begin
+    if (rst_host) begin
+      held_groups <= '0;
+    end else begin
+      held_groups <= '0;
+      for (int i = 0; i < M; i++) begin
+        if (adm_valid[i]) held_groups[adm_bank[i][5]][adm_bank[i][1:0]] <= 1'b1;
+      end
     end
   end
 

@@ -9,6 +9,7 @@ module rse_dfi_channel
   input  logic phase_host,
   input  logic scan_en,
   input  dfi_timing_t timing,
+  input  logic [1:0][3:0] held_groups,         // clk_host: bank indices of the merge buffer's lines
 
   // DFI
   output logic [13:0] address_p0,
@@ -116,6 +117,17 @@ module rse_dfi_channel
   logic [159:0] rddata_q;
   logic [1:0] rddata_valid_q;
 
+  // The merge buffer's bank indices are taken on the clk_host edge, like the line requests
+  logic [1:0][3:0] held_groups_xq;
+
+  always_ff @(posedge clk_dfi) begin
+    if (rst_dfi) begin
+      held_groups_xq <= '0;
+    end else if (phase_host) begin
+      held_groups_xq <= held_groups;
+    end
+  end
+
   rse_bank_state u_bank_state (
     .clk_dfi(clk_dfi),
     .rst_dfi(rst_dfi),
@@ -147,6 +159,7 @@ module rse_dfi_channel
     .refresh_window(refresh_window),
     .rank_waiting(rank_waiting),
     .bank_wanted(bank_wanted),
+    .held_groups(held_groups_xq),
     .request(refresh_request),
     .hold(refresh_hold),
     .prepared(refresh_prepared),

@@ -14,6 +14,7 @@ module rse_host_port
   input  logic [63:0] host_req_be,
   input  logic [511:0] host_req_data,
   output logic host_req_ready,
+  output logic port_shut,                      // ready low for four cycles: no write can merge
   output logic host_hit_valid,
   output logic host_hit,
 
@@ -172,6 +173,21 @@ module rse_host_port
       host_req_ready <= port_up & ~(|ret_announce_valid) & (&accept_ok);
     end
   end
+
+  // While the port stays closed, no write can reach an entry to merge, so the merge buffers stop
+  // holding partial lines for merges. The port counts as shut once ready has been low for four
+  // cycles, when the last accepted write has passed H3 and every entry knows whether it is full.
+  logic [1:0] closed_count;
+
+  always_ff @(posedge clk_host) begin
+    if (rst_host || host_req_ready) begin
+      closed_count <= '0;
+    end else if (closed_count != 2'd3) begin
+      closed_count <= closed_count + 2'd1;
+    end
+  end
+
+  assign port_shut = (closed_count == 2'd3) & ~host_req_ready;
 
   // READ PROBE
   always_ff @(posedge clk_host) begin

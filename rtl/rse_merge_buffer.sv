@@ -30,6 +30,8 @@ module rse_merge_buffer
   input  logic [2:0] inflight_writes,          // writes at the port and in H1 to H3
   input  logic port_open,                      // host_req_ready: a request may be accepted now
   output logic accept_ok,
+  input  logic port_shut,                      // the port stays closed: no write can merge
+  output logic [1:0][3:0] held_groups,         // per rank and bank index, a line is held
   output logic probe_hit,
 
   // LINE REQUESTS
@@ -520,7 +522,7 @@ module rse_merge_buffer
       .free_valid(free_valid),
       .free_index(free_entry),
       .urgent_age(urgent_age),
-      .hold_off(at_limit),
+      .hold_off(at_limit | port_shut),
       .is_free(ent_free[i]),
       .is_open(ent_open[i]),
       .is_complete(ent_complete[i]),
@@ -679,6 +681,20 @@ module rse_merge_buffer
         row_count[i] = row_count[i] + RW'(row_first[j] & same_bank[i][j]);
       end
       if (adm_valid[i] && bank_rows != 2'd0 && (row_count[i] > row_limit)) bank_room = 1'b0;
+    end
+  end
+
+  // HELD BANK INDICES
+  // The refresh of the subchannel starts no REFsb set member on a bank index, and no REFab on a
+  // rank, while a line here or in H1 and H2, or a waiting scrub request, is for it.
+  always_ff @(posedge clk_host) begin
+    if (rst_host) begin
+      held_groups <= '0;
+    end else begin
+      held_groups <= '0;
+      for (int i = 0; i < M; i++) begin
+        if (adm_valid[i]) held_groups[adm_bank[i][5]][adm_bank[i][1:0]] <= 1'b1;
+      end
     end
   end
 

@@ -33,7 +33,7 @@ module rse_merge_entry #(
   input  logic free_valid,
   input  logic [5:0] free_index,
   input  logic [7:0] urgent_age,
-  input  logic hold_off,                       // buffer at its occupancy limit
+  input  logic hold_off,                       // buffer at its occupancy limit or port shut
 
   // STATUS
   output logic is_free,
@@ -155,7 +155,8 @@ module rse_merge_entry #(
   assign aged = age[7];
 
   // Partial lines wait HOLD_AGE cycles so that writes to one line can merge. No write
-  // is accepted while the buffer is at its limit, so the hold is dropped then.
+  // is accepted while the buffer is at its limit or the host port is shut, so the hold
+  // is dropped then.
   assign drain_ready = (is_open & ~blocked & (full | urgent | hold_off | (age >= 8'(HOLD_AGE)))) | is_complete;
 
   // COMPARE

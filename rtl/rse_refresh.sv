@@ -13,6 +13,7 @@ module rse_refresh
   input  logic [1:0] refresh_window,
   input  logic [1:0] rank_waiting,             // per rank, engine requests queued
   input  logic [63:0] bank_wanted,
+  input  logic [1:0][3:0] held_groups,         // per rank and bank index, a line in the merge buffer
   output slot_cmd_t request,                   // refresh or precharge for the next slot
   output logic [1:0] hold,                     // per rank, urgent: other commands held
   output logic [1:0][3:0] prepared,            // per rank and bank index, precharged for a REF not yet issued
@@ -127,11 +128,11 @@ module rse_refresh
       if (all_banks) begin
         ref_ready = (&rank_act_ok) & refresh_window[r];
         pre_ready = (&(~rank_open | rank_pre_ok)) & (|rank_open);
-        banks_free = ~|rank_wanted;
+        banks_free = ~|rank_wanted & ~|held_groups[r];
       end else begin
         ref_ready = (&group_act_ok) & refresh_window[r];
         pre_ready = (&(~group_open | group_pre_ok)) & (|group_open);
-        banks_free = ~|group_wanted;
+        banks_free = ~|group_wanted & ~held_groups[r][index[r]];
       end
     end
 
@@ -140,8 +141,8 @@ module rse_refresh
     // tRFCsb, and its precharge closes rows that lines still need. Refreshes
     // are pulled in only while the rank has no queued request, an owed one
     // takes one set between engine CAS commands of the rank, and neither
-    // touches a bank that a queued line or a due WR needs. Urgent ones go
-    // at once.
+    // touches a bank that a queued line, a due WR or a line of the merge
+    // buffer needs. Urgent ones go at once.
     always_ff @(posedge clk_dfi) begin
       if (rst_dfi | ~rank_waiting[r]) begin
         spent <= 1'b0;

@@ -210,6 +210,8 @@ module salatiga_rse
   logic [639:0] wd_line;
 
   // DFI SUBCHANNEL 0
+  logic [1:0][1:0][3:0] held_groups;          // per subchannel, rank and bank index
+
   rse_dfi_channel u_dfi0 (
     .clk_dfi(dfi_clk),
     .rst_dfi(rst_dfi),
@@ -217,6 +219,7 @@ module salatiga_rse
     .phase_host(host_phase),
     .scan_en(scan_en),
     .timing(timing),
+    .held_groups(held_groups[0]),
     .address_p0(dfi0_address_p0),
     .address_p1(dfi0_address_p1),
     .cs_p0(dfi0_cs_p0),
@@ -265,6 +268,7 @@ module salatiga_rse
     .phase_host(host_phase),
     .scan_en(scan_en),
     .timing(timing),
+    .held_groups(held_groups[1]),
     .address_p0(dfi1_address_p0),
     .address_p1(dfi1_address_p1),
     .cs_p0(dfi1_cs_p0),
@@ -309,6 +313,7 @@ module salatiga_rse
   logic [1:0] ret_announce_valid;
   logic [5:0] ret_announce_entry;
   logic [1:0] accept_ok;
+  logic port_shut;
   logic [1:0] probe_hit;
   logic [1:0][2:0] inflight_writes;
   logic [1:0] h1_valid;
@@ -333,6 +338,7 @@ module salatiga_rse
     .host_req_be(host_req_be),
     .host_req_data(host_req_data),
     .host_req_ready(host_req_ready),
+    .port_shut(port_shut),
     .host_hit_valid(host_hit_valid),
     .host_hit(host_hit),
     .ret_announce_valid(ret_announce_valid),
@@ -400,6 +406,8 @@ module salatiga_rse
       .inflight_writes(inflight_writes[sc]),
       .port_open(host_req_ready),
       .accept_ok(accept_ok[sc]),
+      .port_shut(port_shut),
+      .held_groups(held_groups[sc]),
       .probe_hit(probe_hit[sc]),
       .lreq_valid(lreq_valid[sc]),
       .lreq(lreq[sc]),
