@@ -115,7 +115,7 @@ module rse_crossing_checks;
   assign host_armed = steady && !host_reset_last;
 
   // Changes judged by each watcher, printed with +crossing_counts
-  int judged [18];
+  int judged [19];
 
   // CLK_HOST TO CLK_DFI, CAPTURED WITH PHASE_HOST
   rse_crossing_watch #(.NAME("u_clkgen.host_reset_dfi_xq"), .RULE(ON_HOST_EDGE)) u_host_reset_dfi (
@@ -128,6 +128,10 @@ module rse_crossing_checks;
   rse_crossing_watch #(.WIDTH(2 * TAG_BITS), .NAME("u_dfi*.u_cmd_queue.capture_xq"), .RULE(ON_HOST_EDGE)) u_capture (
     .clk_dfi, .value({`RSE_DUT.u_dfi0.u_cmd_queue.capture_xq, `RSE_DUT.u_dfi1.u_cmd_queue.capture_xq}),
     .armed(steady), .host_rose, .reg_rose, .judged(judged[2]));
+
+  rse_crossing_watch #(.WIDTH(16), .NAME("u_dfi*.held_groups_xq"), .RULE(ON_HOST_EDGE)) u_held_groups (
+    .clk_dfi, .value({`RSE_DUT.u_dfi0.held_groups_xq, `RSE_DUT.u_dfi1.held_groups_xq}),
+    .armed(dfi_armed), .host_rose, .reg_rose, .judged(judged[18]));
 
   rse_crossing_watch #(.WIDTH(4 * 640), .NAME("u_dfi*.u_gearbox.g_stage[*].line_xq"), .RULE(ON_HOST_EDGE)) u_stage (
     .clk_dfi,

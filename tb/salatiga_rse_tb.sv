@@ -1285,6 +1285,35 @@ module salatiga_rse_tb;
                      urgent_seen[sc][issued.rank]));
   endfunction
 
+  // A refresh that is not urgent starts (its PREsb or PREab, or its REF where the banks are
+  // already closed) on no bank that a host write accepted REFRESH_START_SLACK clk_dfi cycles before
+  // still waits for: the refresh looks at the lines of the merge buffer, of H1 and H2 and of the
+  // queue. Runs with host resets are not judged, since their dropped writes stay pending here.
+  localparam int REFRESH_START_SLACK = 16;
+  int refresh_starts_judged;
+
+  function automatic void check_refresh_start(input int sc, input command_record_t issued);
+    line_address_t a;
+    bit urgent;
+    if (reset_run() || dfi_in_reset() || !issued.valid || refresh_prepared[sc][issued.rank] >= 0) return;
+    if (!(issued.command inside {COMMAND_PRESB, COMMAND_PREAB, COMMAND_REFSB, COMMAND_REFAB})) return;
+    urgent = (sc == 0) ? u_dram0.refresh_may_be_urgent(issued.rank) : u_dram1.refresh_may_be_urgent(issued.rank);
+    if (urgent || urgent_seen[sc][issued.rank] >= 0) return;
+    refresh_starts_judged++;
+    foreach (pending[key]) begin
+      if (pending[key].size() == 0 || int'(key[31]) != sc) continue;
+      a = key_address(key);
+      if (a.rank != issued.rank) continue;
+      if ((issued.command == COMMAND_PRESB || issued.command == COMMAND_REFSB) && a.bank[1:0] != issued.bank[1:0])
+        continue;
+      if (pending[key][0].accept_cycle > cycle - REFRESH_START_SLACK) continue;
+      fail($sformatf("refresh start: sc%0d %s rank %0d bank %0d in cycle %0d while the write to %s accepted at cycle %0d waits",
+                     sc, issued.command.name(), issued.rank, issued.bank, cycle, key_text(key),
+                     pending[key][0].accept_cycle));
+      return;
+    end
+  endfunction
+
   // No ACT, from the engine or an offer, to a bank that a refresh has prepared until that refresh
   function automatic void check_prepared_act(input int sc, input command_record_t issued);
     int prepared;
@@ -1437,6 +1466,7 @@ module salatiga_rse_tb;
            refresh_prepared[sc][offers[sc][1].rank] == int'(offers[sc][1].bank[1:0])))
         urgent = 1'b1;
       if (!dfi_in_reset()) check_prepared_act(sc, issued);
+      check_refresh_start(sc, issued);
       if (dfi_in_reset() || !timing.refresh_enable) begin
         refresh_prepared[sc][0] = -1;
         refresh_prepared[sc][1] = -1;
@@ -2388,6 +2418,17 @@ module salatiga_rse_tb;
       host_write(random32() & 1, a, 64'hFF, random_line());
       wait_host_edges(60);
       reg_read32(REG_SCRUB_POS, position);
+    end
+    // Position LINES is reached with the request of the last line, which may still wait for the
+    // host line of its bank. Clearing SCRUB_CTRL[0] withdraws a waiting request, so the patrol stays
+    // on until that request is answered: within 256 clk_host cycles by the interface's wait bound,
+    // after which the host lines ahead of it drain.
+    start = cycle;
+    while (cycle - start < 2 * 512) begin
+      a = '0;
+      a.col = 7'(LINES - 1);
+      if (scrub_seen.exists(line_key(0, a)) && scrub_seen.exists(line_key(1, a))) break;
+      @(negedge clk_dfi);
     end
     reg_write32(REG_SCRUB_CTRL, 32'h0);
     missed = 0;
@@ -3456,6 +3497,7 @@ module salatiga_rse_tb;
     bank_rows_setting = 1;
     bank_rows_most = 0;
     bank_rows_judged = 0;
+    refresh_starts_judged = 0;
     auto_mark = 0;
     expected_corrected = 0;
     expected_uncorrectable = 0;
@@ -3591,6 +3633,9 @@ module salatiga_rse_tb;
     else $display("residency: longest %0.1f clk_host cycles, not checked: %s", residency_longest, residency_exemption);
     $display("bank rows: at most %0d other rows of a bank pending ahead of an accepted write, %0d writes judged",
              bank_rows_most, bank_rows_judged);
+    if (reset_run()) $display("refresh starts: not judged, host resets leave dropped writes pending in the bench");
+    else $display("refresh starts: %0d refreshes that were not urgent judged against the waiting host writes",
+                  refresh_starts_judged);
     if (u_dram0.error_count + u_dram1.error_count != 0) failures += u_dram0.error_count + u_dram1.error_count;
     $display("[%0d] %s: %0d host accepts, %0d writes landed, %0d engine reads, grants %0d/%0d of %0d/%0d offers",
              cycle, test_name, host_accepts, writes_landed, reads_seen, grants[0], grants[1], offers_made[0],
