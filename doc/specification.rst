@@ -359,7 +359,11 @@ Rules:
 * A write to a line whose entry is closed allocates a new entry that is
   blocked until the old entry's WR grant, so it drains after it.
 * A partial entry waits 16 cycles after allocation before it can drain, so
-  that writes to one line can merge, unless it becomes full or urgent first.
+  that writes to one line can merge, unless it becomes full or urgent first,
+  or no write can reach it: while the buffer is at its occupancy limit, and
+  while the port is shut, that is ``host_req_ready`` has been 0 for four
+  cycles (the last accepted write has then passed H3, so every entry knows
+  whether it is full).
 * An entry becomes urgent at ``MERGE_CTRL`` urgent age (192 by default,
   256 less the worst drain time with one same-bank refresh).
 
@@ -821,15 +825,21 @@ partial writes per rank the bound is 4.375.
 
 Refresh shares the rank with the engine. A refresh is pulled in only while
 its rank has no queued request, and an owed refresh takes one REFsb set
-between engine CAS commands of the rank, on bank indices that no queued line
-and no due WR needs. Once precharged, those banks take no ACT before their
+between engine CAS commands of the rank, on bank indices that no queued line,
+no due WR and no line of the merge buffer needs. Each merge buffer registers
+the rank and bank index of its entries, of H1 and H2 and of a waiting scrub
+request, and the refresh takes them on the next clk_host edge, so a write is
+seen there about eight clk_dfi cycles after its acceptance; before, the
+refresh precharged banks for lines that the drain was about to send, and
+those lines then waited for the REFsb and tRFCsb. Once precharged, those banks take no ACT before their
 REF, which goes as soon as it is ready. Refresh pulled in whenever the banks
 were ready used to send up to 20 REFsb to one rank back to back, each holding
 the rank's ACTs for tREFSBRD, so engine lines waited about 350 clk_host
 cycles.
 
 The drain picks the oldest entry of its class, forms rank batches of 16
-lines, drops the merge hold while the buffer is at its occupancy limit, and
+lines, drops the merge hold while the buffer is at its occupancy limit or
+the port is shut (see `Merge entries`_), and
 holds a line's bank from its request, or a scrub line's from its claim, to
 its WR grant against open entries for another row of that bank. No WR then
 has to reopen its row.
@@ -838,9 +848,9 @@ The bench measures the rate with the sustained workload: the host port always
 holds a partial write to a new random line, the subchannel alternates from one
 write to the next, and the PHY returns read data 1 to 6 clk_dfi cycles after
 ``rddata_en`` rises. With the bank admission rule at its reset value of 1 (see
-`Residency and occupancy`_), it gives 11.4 to 12.6 clk_host cycles per
-partial write at 12 entries (workload seeds 1 to 5) and 11.9 to 12.5 at 64
-(seeds 1 to 3), run record r24. The figure holds for this traffic only. The rule holds the buffer to the lines that fit one
+`Residency and occupancy`_), it gives 10.6 to 11.9 clk_host cycles per
+partial write at 12 entries (workload seeds 1 to 5) and 11.1 to 12.3 at 64
+(seeds 1 to 3), run record r45. The figure holds for this traffic only. The rule holds the buffer to the lines that fit one
 row per bank, about ten for random addresses at either size, and the round
 trip of those lines sets the rate. With the rule off (bank rows 0) the
 schedule gives 7.71 to 7.88 at 12 entries and 4.90 to 4.97 at 64 (run r20).
@@ -924,7 +934,7 @@ The data-bus term grows with the lines ahead of a line on the bus, not only in
 its bank. At 12 entries at most ten host lines are held, and every run of the
 bench stays within the sum. At 64 entries lines that share one row per bank
 pass the bank rule, and the rate limit then lets about 50 lines in: the
-full-write run at 64 entries waits up to 337 cycles (run r24). The bound of
+full-write run at 64 entries waits up to 308.5 cycles (run r45). The bound of
 this section therefore covers the 12 entries of this block for any addresses,
 and 64 entries only for traffic that the bank rule keeps to about ten lines,
 such as the random lines of the sustained workload. A bound at 64 entries for
@@ -972,28 +982,29 @@ Measured
 
 Every host write of every run except refresh and resets is checked against
 256, and every accepted write is checked against the bank rows limit
-(testbench, every write and bank rows). Run record r24, RTL:
+(testbench, every write and bank rows). Run record r45, RTL of commit
+9b6635a:
 
 =================================  ============  ===================  =============
 run                                bank rows     cycles per partial   longest
                                                  write                residency
 =================================  ============  ===================  =============
-workload seeds 1 to 5, 12 entries  1             11.43 to 12.61       164 to 184.5
-workload seeds 1 to 3, 64 entries  1             11.89 to 12.50       176.5 to 202.5
-RMW errors seeds 3 and 13          1                                  166.5, 139
-scrub seed 4                       1                                  208
-bank rows seeds 14 and 15          1                                  158, 192
-bank rows seeds 14 and 15          2                                  231, 239
-bank rows seeds 14 and 15          3                                  315, 275
-bank rows seeds 14 and 15          0                                  268.5, 319
-full writes seed 6, 64 entries     1                                  337
+workload seeds 1 to 5, 12 entries  1             10.59 to 11.87       149 to 187
+workload seeds 1 to 3, 64 entries  1             11.08 to 12.24       171 to 175
+RMW errors seeds 3 and 13          1                                  166, 132
+scrub seed 4                       1                                  121
+bank rows seeds 14 and 15          1                                  158, 146
+bank rows seeds 14 and 15          2                                  248, 217
+bank rows seeds 14 and 15          3                                  315, 292
+bank rows seeds 14 and 15          0                                  276, 328
+full writes seed 6, 64 entries     1                                  308.5
 =================================  ============  ===================  =============
 
 The bank rows part of the buffer-full run (also run alone as the bank rows
 test) sends 160 writes at each value to four rows of two banks in each
 subchannel. The full-write run at 64 entries puts every line of a bank
 in one row, so the bank rule does not act; the rate limit lets about 50 lines
-in, and a line waits up to 337 cycles. That run is a listed miss at 64
+in, and a line waits up to 308.5 cycles. That run is a listed miss at 64
 entries: the rate limit bounds the mean, and at that occupancy the drain's
 order leaves the longest wait about 150 cycles above it. The sustained
 workload's window figure (``FIGURE residency_max_cycles``) opens four refresh
@@ -1066,6 +1077,10 @@ refresh                                     postponed and pulled-in counts withi
 refresh preparation                         writes to every bank of one rank, no offers; in
                                             every run, no ACT to a bank that a refresh has
                                             precharged before its REF
+refresh starts                              in every run but those with host resets, no
+                                            refresh that is not urgent starts on a rank and
+                                            bank index for which a host write accepted 16
+                                            or more clk_dfi cycles before still waits
 urgent offer                                offers of deadline 0 or 1 in every slot until
                                             refresh is urgent; an offer to the rank is
                                             granted from the second slot after its REF

@@ -503,3 +503,14 @@ adjusted capacity; area is standard-cell area in um2.
      - not read
      - not read
      - `r44 scrub wait <r44_scrub_wait.rst>`_
+   * - r45
+     - d9a0207
+     - bench only: merge hold dropped at a shut port and the refresh's view of the merge buffer (commit 9b6635a), workload seeds 1 to 5 at 12 entries and 1 to 3 at 64, full writes, the refresh start check against RTL without the view; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `r45 drain and refresh <r45_drain_refresh.rst>`_
