@@ -536,9 +536,11 @@ request. An owed refresh that is not urgent takes at most one refresh (one
 REFab or one set of REFsb) between engine RD or WR commands to the rank while
 the rank has queued engine requests. Unless it is urgent, neither kind starts
 (with its precharge, or with its REF where the banks are closed) on a bank
-that the engine still needs for a line: a host write from 16 clk_dfi cycles
-after its acceptance until its WR, a scrub line or a waiting scrub request, a
-queued request or a due WR. A refresh is urgent when four are
+that a queued request or a due WR still needs. In the first 512 clk_dfi
+cycles of the rank's refresh interval, and while at most one refresh is owed,
+neither starts either on a bank that a host write (from 16 clk_dfi cycles
+after its acceptance until its WR), a scrub line or a waiting scrub request
+still needs. A refresh is urgent when four are
 postponed, and then outranks every other source. When both ranks are urgent,
 the rank that became urgent first is refreshed first. The banks that a refresh
 needs are precharged by the engine (PREsb for REFsb, PREab for REFab) and

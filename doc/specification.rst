@@ -825,13 +825,16 @@ partial writes per rank the bound is 4.375.
 
 Refresh shares the rank with the engine. A refresh is pulled in only while
 its rank has no queued request, and an owed refresh takes one REFsb set
-between engine CAS commands of the rank, on bank indices that no queued line,
-no due WR and no line of the merge buffer needs. Each merge buffer registers
-the rank and bank index of its entries, of H1 and H2 and of a waiting scrub
-request, and the refresh takes them on the next clk_host edge, so a write is
-seen there about eight clk_dfi cycles after its acceptance; before, the
-refresh precharged banks for lines that the drain was about to send, and
-those lines then waited for the REFsb and tRFCsb. Once precharged, those banks take no ACT before their
+between engine CAS commands of the rank, on bank indices that no queued line
+and no due WR needs. Each merge buffer also registers the rank and bank index
+of its entries, of H1 and H2 and of a waiting scrub request, and the refresh
+takes them on the next clk_host edge, so a write is seen there about eight
+clk_dfi cycles after its acceptance. In the first 512 cycles of an interval,
+while at most one refresh is owed, a refresh does not start on a bank index
+that those lines need either, so it does not close banks for lines that the
+drain is about to send. After that it no longer waits for them, because
+steady writes to one bank index would hold its set until the rank fell
+behind and then refreshed in bursts (run r45). Once precharged, those banks take no ACT before their
 REF, which goes as soon as it is ready. Refresh pulled in whenever the banks
 were ready used to send up to 20 REFsb to one rank back to back, each holding
 the rank's ACTs for tREFSBRD, so engine lines waited about 350 clk_host
@@ -1080,7 +1083,12 @@ refresh preparation                         writes to every bank of one rank, no
 refresh starts                              in every run but those with host resets, no
                                             refresh that is not urgent starts on a rank and
                                             bank index for which a host write accepted 16
-                                            or more clk_dfi cycles before still waits
+                                            or more clk_dfi cycles before still waits,
+                                            while at most one refresh can be owed and in
+                                            the first 512 cycles of the interval
+one bank index                              steady partial writes to bank index 0 of rank 0
+                                            in two to four bank groups, for 12 refresh
+                                            intervals
 urgent offer                                offers of deadline 0 or 1 in every slot until
                                             refresh is urgent; an offer to the rank is
                                             granted from the second slot after its REF

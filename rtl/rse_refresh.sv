@@ -42,6 +42,7 @@ module rse_refresh
     logic [31:0] rank_wanted;
     logic [7:0] group_wanted;
     logic banks_free;
+    logic behind;
     logic [7:0] group_open;
     logic [7:0] group_act_ok;
     logic [7:0] group_pre_ok;
@@ -96,6 +97,11 @@ module rse_refresh
     end
 
     assign postponed[r] = credit;
+
+    // Lines still in the merge buffer keep a refresh back only in the first 512 cycles of an
+    // interval and while at most one is owed. Steady writes to one bank index would otherwise
+    // hold its set until the rank falls behind and refreshes in bursts.
+    assign behind = (credit > 4'sd1) | (|interval[15:9]);
     assign urgent = credit >= LIMIT;
     assign owed = credit > 4'sd0;
 
@@ -128,11 +134,11 @@ module rse_refresh
       if (all_banks) begin
         ref_ready = (&rank_act_ok) & refresh_window[r];
         pre_ready = (&(~rank_open | rank_pre_ok)) & (|rank_open);
-        banks_free = ~|rank_wanted & ~|held_groups[r];
+        banks_free = ~|rank_wanted & (~|held_groups[r] | behind);
       end else begin
         ref_ready = (&group_act_ok) & refresh_window[r];
         pre_ready = (&(~group_open | group_pre_ok)) & (|group_open);
-        banks_free = ~|group_wanted & ~held_groups[r][index[r]];
+        banks_free = ~|group_wanted & (~held_groups[r][index[r]] | behind);
       end
     end
 
