@@ -143,6 +143,19 @@ module rse_dram_model #(
     return owed(rank, refresh_window) + partial >= 4 * refresh_units();
   endfunction
 
+  // The engine may take no notice of merge-buffer lines once two refreshes can be owed within the
+  // window, or once 512 cycles of its interval can have passed
+  function automatic bit refresh_may_skip_lines(input bit rank);
+    int partial;
+    int position;
+    if (!timing.refresh_enable || in_reset) return 1;
+    partial = ((refreshes[rank] % refresh_units()) + refresh_units()) % refresh_units();
+    if (owed(rank, refresh_window) + partial >= 2 * refresh_units()) return 1;
+    if (cycle - refresh_origin < 0) return 1;
+    position = (cycle - refresh_origin) % refresh_period();
+    return position < refresh_window || position + refresh_window >= 512;
+  endfunction
+
   function automatic void clear_bank_state(input int now);
     for (int r = 0; r < 2; r++) begin
       for (int b = 0; b < 32; b++) begin

@@ -1287,8 +1287,8 @@ module salatiga_rse_tb;
 
   // A refresh that is not urgent starts (its PREsb or PREab, or its REF where the banks are
   // already closed) on no bank that a host write accepted REFRESH_START_SLACK clk_dfi cycles before
-  // still waits for: the refresh looks at the lines of the merge buffer, of H1 and H2 and of the
-  // queue. Runs with host resets are not judged, since their dropped writes stay pending here.
+  // still waits for, while at most one refresh is owed and in the first 512 cycles of its interval.
+  // Runs with host resets are not judged, since their dropped writes stay pending here.
   localparam int REFRESH_START_SLACK = 16;
   int refresh_starts_judged;
 
@@ -1299,6 +1299,7 @@ module salatiga_rse_tb;
     if (!(issued.command inside {COMMAND_PRESB, COMMAND_PREAB, COMMAND_REFSB, COMMAND_REFAB})) return;
     urgent = (sc == 0) ? u_dram0.refresh_may_be_urgent(issued.rank) : u_dram1.refresh_may_be_urgent(issued.rank);
     if (urgent || urgent_seen[sc][issued.rank] >= 0) return;
+    if ((sc == 0) ? u_dram0.refresh_may_skip_lines(issued.rank) : u_dram1.refresh_may_skip_lines(issued.rank)) return;
     refresh_starts_judged++;
     foreach (pending[key]) begin
       if (pending[key].size() == 0 || int'(key[31]) != sc) continue;
@@ -2631,6 +2632,94 @@ module salatiga_rse_tb;
     program_timing(t);
   endtask
 
+  // one_index: steady partial writes to bank index 0 of rank 0, in a few bank groups with one row
+  // each, so that the merge buffer nearly always holds a line for the bank index that the refresh
+  // rotation reaches. Every write is checked against the residency bound.
+  task automatic test_one_index();
+    line_address_t a;
+    int start;
+    int groups;
+    int gap;
+
+    groups = 2 + int'(random_range(0, 2));
+    gap = 16 + int'(random_range(0, 4));
+    $display("[%0d] one_index: %0d bank groups, up to %0d clk_host cycles between writes", cycle, groups, gap);
+    start = cycle;
+    while (cycle - start < 12 * timing.t_refi) begin
+      if (host_queue.size() < 2) begin
+        a = '0;
+        a.rank = 0;
+        a.bank = {3'(random_range(0, groups - 1)), 2'b00};
+        a.row = 18'h100;
+        a.col = 7'(random32());
+        host_write(random32() & 1, a, random_partial(), random_line());
+      end
+      wait_host_edges(random_range(1, gap));
+    end
+    host_queue.delete();
+    drain();
+    check_dram("one_index");
+    check_status_clean("one_index");
+  endtask
+
+  // pre_other_rd: in every bank of both subchannels, an offered PRE three slots after a RD to
+  // another bank of its rank. At the reset tRTP of 9 only the other bank's RD timer would hold it,
+  // and the must-grant check of the offer monitor fails the run if a legal PRE is refused. A
+  // pulled-in refresh may close the bank first, so refused PREs are only counted here.
+  task automatic test_pre_other_rd();
+    int effective;
+    int trials;
+    logic [4:0] other;
+
+    effective = 0;
+    trials = 0;
+    offer_mode = OFFERS_SCRIPT;
+    slot_watch = 1;
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int rank = 0; rank < 2; rank++) begin
+        for (int bank = 0; bank < 32; bank++) begin
+          offer_t read;
+          offer_t gap;
+          offer_t precharge;
+          other = 5'(bank) ^ 5'd1;
+          open_bank(sc, rank, 5'(bank));
+          open_bank(sc, rank, other);
+          wait_cycles(timing.t_ras + 4);
+          read = slot_command(2'd1, rank, other, 0);
+          gap = read;
+          gap.valid = 0;
+          gap.tag = 0;
+          precharge = slot_command(2'd2, rank, 5'(bank), 0);
+          scripted[sc].push_back(read);
+          scripted[sc].push_back(gap);
+          scripted[sc].push_back(gap);
+          scripted[sc].push_back(precharge);
+          wait_cycles(16);
+          trials++;
+          if (granted_tag.exists(read.tag)) begin
+            if (granted_tag.exists(precharge.tag)) begin
+              if (grant_cycle[precharge.tag] - grant_cycle[read.tag] != 3)
+                fail($sformatf("pre_other_rd: sc%0d PRE of rank %0d bank %0d granted %0d cycles after the RD of bank %0d, offered 3 after",
+                               sc, rank, bank, grant_cycle[precharge.tag] - grant_cycle[read.tag], other));
+              effective++;
+            end
+          end
+          if (bank_is_open(sc, rank, 5'(bank))) close_bank(sc, rank, 5'(bank));
+          if (bank_is_open(sc, rank, other)) close_bank(sc, rank, other);
+        end
+      end
+    end
+    slot_watch = 0;
+    slot_taken[0].delete();
+    slot_taken[1].delete();
+    offer_mode = OFFERS_NONE;
+    $display("[%0d] pre_other_rd: %0d of %0d PREs granted three slots after a RD to another bank of the rank", cycle,
+             effective, trials);
+    if (effective < trials / 2)
+      fail($sformatf("pre_other_rd: only %0d of %0d PREs were granted", effective, trials));
+    check_status_clean("pre_other_rd");
+  endtask
+
   task automatic test_slot_masks();
     timing_t saved;
     int effective;
@@ -3436,6 +3525,8 @@ module salatiga_rse_tb;
       "patrol_skip": test_patrol_skip();
       "patrol_wait": test_patrol_wait();
       "refresh_prepared": test_refresh_prepared();
+      "pre_other_rd": test_pre_other_rd();
+      "one_index": test_one_index();
       "urgent_offer": test_urgent_offer();
       "host_reset_scrub": test_host_reset_scrub();
       default: begin
@@ -3634,7 +3725,7 @@ module salatiga_rse_tb;
     $display("bank rows: at most %0d other rows of a bank pending ahead of an accepted write, %0d writes judged",
              bank_rows_most, bank_rows_judged);
     if (reset_run()) $display("refresh starts: not judged, host resets leave dropped writes pending in the bench");
-    else $display("refresh starts: %0d refreshes that were not urgent judged against the waiting host writes",
+    else $display("refresh starts: %0d refreshes judged against the waiting host writes",
                   refresh_starts_judged);
     if (u_dram0.error_count + u_dram1.error_count != 0) failures += u_dram0.error_count + u_dram1.error_count;
     $display("[%0d] %s: %0d host accepts, %0d writes landed, %0d engine reads, grants %0d/%0d of %0d/%0d offers",
