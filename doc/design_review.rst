@@ -277,3 +277,8 @@ Later changes
      - medium
      - A claim that has waited 255 clk_host cycles closes the port until it is answered, and clearing ``SCRUB_CTRL[0]`` withdraws a request that is not yet claimed. The interface, the specification and the models' notes were corrected.
      - bench: ``patrol_wait`` at bank rows 2 and 0 (``make bench-ports``)
+   * - C26
+     - Review of the drain and refresh change (run r45) by a reader who had no part in it. With steady partial writes to one bank index of a rank, the merge buffer nearly always held a line there, so the REFsb rotation stopped at that index until the rank fell behind and its refresh went urgent, holding every command of the rank for each set. Writes then waited over 256 clk_host cycles (293.5 in the reader's bench with two bank groups, against 202.0 before the change). The reader also found that the bench's refresh start check looks at host writes only, and that the bench's rate-limit check compares the lines held in every cycle with the WRs of the last 256 cycles, which can fail on legal behaviour while an urgent set stops the drain.
+     - medium
+     - Merge-buffer lines hold a refresh back only in the first 512 cycles of its interval and while at most one refresh is owed. The two bench weaknesses are listed, not mended.
+     - bench: ``one_index`` (``make bench-ports``), run r45

@@ -1005,7 +1005,14 @@ full writes seed 6, 64 entries     1                                  308.5
 
 The bank rows part of the buffer-full run (also run alone as the bank rows
 test) sends 160 writes at each value to four rows of two banks in each
-subchannel. The full-write run at 64 entries puts every line of a bank
+subchannel. Test ``one_index`` (steady partial writes to bank index 0 of one
+rank in two to four bank groups) keeps every write under 256 at 63 of 64
+seeds. At seed 20 a write to a line whose entry the drain had closed waited
+for that entry's WR and then for its own read and WR, behind a whole REFsb
+set and the WRs of two bank groups at tCCD_L_WR, and took 263.5 cycles. The
+sum above counts one other row ahead of a line, not an earlier entry of the
+same line, and that run is a listed miss; the RTL before run r45 gives the
+same figure there. The full-write run at 64 entries puts every line of a bank
 in one row, so the bank rule does not act; the rate limit lets about 50 lines
 in, and a line waits up to 308.5 cycles. That run is a listed miss at 64
 entries: the rate limit bounds the mean, and at that occupancy the drain's

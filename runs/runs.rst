@@ -514,3 +514,14 @@ adjusted capacity; area is standard-cell area in um2.
      - not run
      - not run
      - `r45 drain and refresh <r45_drain_refresh.rst>`_
+   * - r46
+     - d9a0207
+     - layout of commit 9b6635a from synthesis through GDS, views committed in b81e0eb; a sign-off run from a clean checkout was stopped after its first groups when the review of the change found a refresh fault; replaced by r47
+     - +51.5 (flow)
+     - 0
+     - +4.9 (shift, FF, flow with its 3 ps)
+     - 13 (listed)
+     - not run
+     - 111,980 (routed)
+     - 17,695.8
+     - `r46 layout <r46_layout.rst>`_

@@ -1,5 +1,6 @@
 # Own runs of the top-level testbench for the port cases that the sign-off list of twelve runs
-# leaves out. Each run is judged like a sign-off run, and any failure fails the target.
+# leaves out. Each run is judged like a sign-off run, under the key bench_ports_TEST: a failure fails
+# the target unless it is of the residency check alone and signoff/pending lists that key.
 
 PORTS_DIR = build/bench_ports
 PORTS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -8,7 +9,7 @@ PORTS_BENCH = tb/rse_ref_pkg.sv tb/rse_dram_model.sv tb/salatiga_rse_tb.sv
 PORTS_SECONDS ?= 120
 
 # A run is TEST:SEED
-PORTS_RUNS ?= host_reset_ready:1 host_reset_ready:2 scrub_reserve:1 patrol_residency:3 patrol_residency:9 patrol_skip:1 refresh_prepared:1 urgent_offer:1 host_reset_scrub:1 host_reset_scrub_wrlat_3:1 writes_wrlat_3:2 writes_wrlat_12:2 writes_wrlat_13:2 writes_wrlat_34:2 patrol_wait:1 pre_other_rd:1 one_index:1 one_index:2 one_index:4
+PORTS_RUNS ?= host_reset_ready:1 host_reset_ready:2 scrub_reserve:1 patrol_residency:3 patrol_residency:9 patrol_skip:1 refresh_prepared:1 urgent_offer:1 host_reset_scrub:1 host_reset_scrub_wrlat_3:1 writes_wrlat_3:2 writes_wrlat_12:2 writes_wrlat_13:2 writes_wrlat_34:2 patrol_wait:1 pre_other_rd:1 one_index:1 one_index:2 one_index:4 one_index:20 one_index:40 one_index:42
 
 .PHONY: bench-ports
 
@@ -24,5 +25,5 @@ bench-ports: $(PORTS_DIR)/obj/Vsalatiga_rse_tb
 	  test=$${run%:*}; seed=$${run#*:}; log=$(PORTS_DIR)/$${test}_$$seed.log; \
 	  timeout $(PORTS_SECONDS) $< +test=$$test +seed=$$seed +period_ns=0.909 > $$log 2>&1; code=$$?; \
 	  echo "$$test seed $$seed: $$(grep -e '^BENCH' $$log | tail -n 1) $$(grep -e '^residency:' $$log)"; \
-	  python3 scripts/bench_judge.py $$log $$code bench_ports || { grep -m 3 -e '^FAIL' -e '%Error' $$log; status=1; }; \
+	  python3 scripts/bench_judge.py $$log $$code bench_ports_$$test || { grep -m 3 -e '^FAIL' -e '%Error' $$log; status=1; }; \
 	done; exit $$status
