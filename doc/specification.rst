@@ -1228,7 +1228,13 @@ more survivors. Two new checks catch those:
   offered ACT in every bank of both subchannels, which must wait for tRAS.
 
 The mends of run r41 brought two more survivors into the control draw. Both
-stay listed below.
+stay listed below. On the first RTL of the drain and refresh change (run
+r45) the control draw held one more survivor: the RD timer of one bank (bank
+51 of sc1) started by a RD to any bank of its rank, which only holds that
+bank's PRE for tRTP after RDs to other banks. Test ``pre_other_rd`` of
+``make bench-ports`` catches it with a PRE offered three slots after a RD to
+another bank, which the offer monitor's must-grant check then sees refused.
+The draw of the released RTL (run r47) does not hold that mutant.
 
 Seven survive and stay listed here until a test catches them:
 

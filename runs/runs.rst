@@ -525,3 +525,14 @@ adjusted capacity; area is standard-cell area in um2.
      - 111,980 (routed)
      - 17,695.8
      - `r46 layout <r46_layout.rst>`_
+   * - r47
+     - 3b8d0a4
+     - candidate for release 1.5 (RTL of 6e83427): layout from synthesis in a clean clone, views committed, whole recorded sign-off run (SIGNOFF FAIL: clock-pin slew 61.0 ps at TT on 14 pins; goals open on the partial-write interval)
+     - +44.7
+     - 0
+     - +7.3 (shift, FF, input host_req_data[50])
+     - 5 (listed)
+     - 0 (76 of 378 windows)
+     - 91,089 (sign-off count)
+     - 17,546
+     - `r47 layout <r47_layout.rst>`_, `r47 candidate <r47_release_candidate.rst>`_, `r47 excerpt <r47_signoff.txt>`_
