@@ -28,8 +28,10 @@ The clocks group fails on the clock-pin slew at TT: 61.0 ps against 60 ps on
 14 of 24,713 clock pins, in both modes, all of them flops of one entry of
 sc1's command queue (``u_dfi1.u_cmd_queue.g_entry[7].stored``, behind that
 entry's clock gate). Release 1.4 read 46.5 ps at most. The flow's own limit checks
-did not report it. The cause
-inside that leaf was not traced, and no ECO was made in this session; the
+did not report it. In the routed
+netlist the entry's clock gate drives one BUFx12f clock buffer, which drives
+all 41 flops of the entry; why the tree left one buffer for them was not
+traced, and no ECO was made; the
 row ``salatiga_rse:clocks:slew/*/TT`` of ``signoff/pending`` lists it since
 the run. The goals group is open on the partial-write interval alone (11.316
 against 4.0, listed). Every other group passes, slack in both modes at SS, TT

@@ -67,8 +67,9 @@ alone (listed), and the clocks group failing: the clock-pin slew at TT is
 61.0 ps against 60 ps on 14 of 24,713 clock pins, all of them flops of one
 entry of sc1's command queue (`u_dfi1.u_cmd_queue.g_entry[7].stored`), in
 both modes. Release 1.4 read 46.5 ps at most. The flow's own limit checks
-did not report it; the cause inside that leaf was not traced, and no
-ECO was made. `signoff/pending` lists it since the run, so the recorded run
+did not report it. The entry's clock gate drives one BUFx12f clock
+buffer, which drives all 41 flops of the entry; why the tree left one buffer
+for them was not traced, and no ECO was made. `signoff/pending` lists it since the run, so the recorded run
 r47 shows it as a failure.
 
 Closed on the r47 layout: timing in both modes at SS, TT and FF with every
