@@ -38,15 +38,16 @@ against 4.0, listed). Every other group passes, slack in both modes at SS, TT
 and FF among them.
 
 The own checks of ``make signoff`` were still running when these notes were
-written. Equivalence of the routed netlist with the RTL (the project's check)
-and the scan flush of all 16 chains had passed. The four-state check, the
+written. Equivalence of the routed netlist with the RTL (the project's check),
+the scan flush of all 16 chains, the clock and crossing reports at SS and FF
+and the four-state check had passed, and the 64-entry bench was running. The
+four-state check, the
 64-entry bench, the crossing-check bench, the range-limit bench, the port
 runs and the admission proof were run on the same commit 3b8d0a4 in a second
 clean clone at the same time, and all passed, with the listed misses of the
 64-entry full-write run (308.5) and of ``one_index`` seed 20 (263.5) alone.
-The clock and crossing reports and the floorplan check of ``make signoff``
-had not finished; the flow's own layout report on r47 gives the clock trees,
-crossings and a placed utilization of 68.8% (listed).
+The floorplan check of ``make signoff`` had not run; the flow's own layout
+report on r47 gives a placed utilization of 68.8% (listed).
 
 The excerpt of the sign-off command's report and of the own checks is in
 ``r47_signoff.txt``.

@@ -82,8 +82,9 @@ scan (16 chains), the crossing rules, the hand-off views rebuilt from the
 committed files, every bench run with the check that every host write reaches
 DRAM within 256 clk_host cycles, the range-limit runs, the gate-level runs
 from all four power-up states, coverage, the mutant bars and the admission
-proof. Of the own checks of `make signoff`, equivalence with the RTL and
-the scan flush had passed when this was written; the four-state check, the
+proof. Of the own checks of `make signoff`, equivalence with the RTL, the
+scan flush, the clock and crossing reports and the four-state check had
+passed when this was written; the four-state check, the
 64-entry bench, the crossing-check bench, the range-limit bench, the port
 runs and the admission proof passed on the same commit in a second clean
 clone (r47 notes). The clock-pin slew at TT is the one failure (above). The timed simulation of the divided clock edges across every
