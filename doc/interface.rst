@@ -985,8 +985,9 @@ domain's own (edge 51 in the count above).
 * ``reg_irq`` is 0 during the reset, because ``ERR_STATUS`` is reset.
 * After the release, ``host_req_ready`` stays 0 until every granted engine
   read has returned and every granted write has been sent, and the queue
-  credits are back. With the minimum reset length this has happened by the
-  release. ``host_req_ready`` is then 1 from the third clk_host edge after the
+  credits are back. Returns of offered RDs are not waited for. With the
+  minimum reset length this has happened by the release, whatever the host
+  reads. ``host_req_ready`` is then 1 from the third clk_host edge after the
   release edge, and a transfer in that first ready cycle is accepted. Counting
   the first clk_host edge that samples ``rst_host_n`` high as edge 1, the
   release edge is edge 3, or edge 4 when edge 3 is a clk_reg edge, so

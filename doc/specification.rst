@@ -186,7 +186,7 @@ DRAM timing registers, bank state and refresh carry on, and offers are still
 granted. ``host_req_ready`` is cleared on the edge that asserts the reset (edge
 3, counting the first edge that samples ``rst_host_n`` low as edge 1), so it is
 0 when sampled at edge 4, and it stays 0 until the clk_dfi side reports itself idle (no engine read outstanding,
-no write data pending) on both subchannels. The domain leaves reset on a
+no write data pending) on both subchannels. Returns of offered RDs do not count. The domain leaves reset on a
 clk_host edge that is not a clk_reg edge, so its first working edge is a
 clk_reg edge.
 

@@ -495,10 +495,12 @@ module rse_dfi_gearbox
   assign wrdata_en_next = send_count != 3'd0;
 
   // IDLE
+  // Idle means no engine read tracked and no write data pending. Returns of offered RDs are kept for
+  // order only and are not waited for: an engine return waiting to launch still has its order entry.
   logic idle_next;
   logic dfi_idle_xq;
 
-  assign idle_next = (&order_drop) & ~launch_wait & (write_granted == write_sent) & (line_skip == 4'd0);
+  assign idle_next = (&order_drop) & (write_granted == write_sent) & (line_skip == 4'd0);
 
   always_ff @(posedge clk_dfi) begin
     if (rst_dfi) begin
