@@ -9,7 +9,7 @@ PORTS_BENCH = tb/rse_ref_pkg.sv tb/rse_dram_model.sv tb/salatiga_rse_tb.sv
 PORTS_SECONDS ?= 120
 
 # A run is TEST:SEED
-PORTS_RUNS ?= host_reset_ready:1 host_reset_ready:2 scrub_reserve:1 patrol_residency:3 patrol_residency:9 patrol_skip:1 refresh_prepared:1 urgent_offer:1 host_reset_scrub:1 host_reset_scrub_wrlat_3:1 writes_wrlat_3:2 writes_wrlat_12:2 writes_wrlat_13:2 writes_wrlat_34:2 patrol_wait:1 pre_other_rd:1 one_index:1 one_index:2 one_index:4 one_index:20 one_index:40 one_index:42
+PORTS_RUNS ?= host_reset_ready:1 host_reset_ready:2 host_reset_reads:1 host_reset_reads:2 scrub_reserve:1 patrol_residency:3 patrol_residency:9 patrol_skip:1 refresh_prepared:1 urgent_offer:1 host_reset_scrub:1 host_reset_scrub_wrlat_3:1 writes_wrlat_3:2 writes_wrlat_12:2 writes_wrlat_13:2 writes_wrlat_34:2 patrol_wait:1 pre_other_rd:1 one_index:1 one_index:2 one_index:4 one_index:20 one_index:40 one_index:42
 
 .PHONY: bench-ports
 

@@ -201,6 +201,9 @@ module salatiga_rse_tb;
   logic host_ready_last;
   logic host_pin_at_edge;                       // rst_host_n at the last clk_dfi edge
   int host_reset_edges;                         // clk_host edges that sampled rst_host_n low
+  bit release_watch;
+  int release_edges;                             // clk_host edges that sampled rst_host_n high
+  int release_ready_edge;                        // first of them to sample host_req_ready 1, else -1
   logic host_hit_valid_last;
   logic reg_ack_last;
   logic [31:0] reg_rdata_last;
@@ -839,6 +842,18 @@ module salatiga_rse_tb;
       fail($sformatf("host_req_ready is 1 at clk_host edge %0d of a host reset", host_reset_edges));
   endfunction
 
+  // Counting the first clk_host edge that samples rst_host_n high as edge 1
+  function automatic void count_release_edges();
+    if (!release_watch || phase_host_last !== 1'b1) return;
+    if (host_pin_at_edge !== 1'b1) begin
+      release_edges = 0;
+      release_ready_edge = -1;
+      return;
+    end
+    release_edges++;
+    if (release_ready_edge < 0 && host_ready_last === 1'b1) release_ready_edge = release_edges;
+  endfunction
+
   // Outputs of the divided domains change only on their own edges
   function automatic void check_divided_outputs(input logic edge_host, input logic edge_reg);
     bit host_quiet;
@@ -1423,6 +1438,7 @@ module salatiga_rse_tb;
     edge_host = phase_host === 1'b1;
     edge_reg = phase_reg === 1'b1;
     check_host_reset_ready();
+    count_release_edges();
     check_divided_outputs(phase_host_last === 1'b1, phase_reg_history[0] === 1'b1);
     check_phases();
     check_unknown_outputs();
@@ -3485,9 +3501,129 @@ module salatiga_rse_tb;
     end
   endtask
 
+  // host_reset_reads: host resets while each subchannel takes an offered RD every four cycles, sc1 two
+  // cycles behind sc0, to row 0x321 held open in bank index 0 of every group of rank 0. Returns of
+  // offered RDs are not waited for, so the port must be ready at clk_host edge 7 or 8 after the release.
+  localparam int RELEASE_EDGES_WATCHED = 256;
+  localparam logic [17:0] READ_ROW = 18'h321;
+
+  bit read_stream_on;
+  int read_stream_tags[$];
+
+  task automatic open_read_rows();
+    logic [4:0] bank;
+    int start;
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int group = 0; group < 8; group++) begin
+        bank = {3'(group), 2'b00};
+        if (bank_is_open(sc, 0, bank) && bank_open_row(sc, 0, bank) != READ_ROW) close_bank(sc, 0, bank);
+        start = cycle;
+        while (!bank_is_open(sc, 0, bank) && cycle - start < 400) begin
+          if (scripted[sc].size() == 0) scripted[sc].push_back(slot_command(2'd0, 0, bank, READ_ROW));
+          wait_cycles(6);
+        end
+      end
+    end
+    wait_cycles(timing.t_rcd + 4);
+  endtask
+
+  task automatic read_stream();
+    offer_t read;
+    offer_t gap;
+    int group;
+    group = 0;
+    while (read_stream_on) begin
+      if (scripted[0].size() < 8) begin
+        read = slot_command(2'd1, 0, {3'(group), 2'b00}, READ_ROW);
+        gap = read;
+        gap.valid = 0;
+        gap.tag = 0;
+        read_stream_tags.push_back(read.tag);
+        scripted[0].push_back(read);
+        repeat (3) scripted[0].push_back(gap);
+        read = slot_command(2'd1, 0, {3'(group), 2'b00}, READ_ROW);
+        read_stream_tags.push_back(read.tag);
+        repeat (2) scripted[1].push_back(gap);
+        scripted[1].push_back(read);
+        scripted[1].push_back(gap);
+        group = (group + 1) % 8;
+      end
+      @(negedge clk_dfi);
+    end
+  endtask
+
+  task automatic test_host_reset_reads();
+    string what;
+    int stream_phase;
+    int reset_phase;
+    int granted;
+    line_address_t a;
+
+    // Every burst returns four cycles after rddata_en, with no gaps. The seeded PHY latency and gaps
+    // would move the last beats between clk_host phases from one run to the next.
+    u_dram0.phy_latency = 4;
+    u_dram1.phy_latency = 4;
+    u_dram0.phy_gap_max = 0;
+    u_dram1.phy_gap_max = 0;
+    offer_mode = OFFERS_SCRIPT;
+
+    for (int round = 0; round < 12; round++) begin
+      stream_phase = round % 4;
+      reset_phase = (round + round / 4) % 4;
+      what = $sformatf("host_reset_reads round %0d", round);
+      open_read_rows();
+
+      // Offered RDs
+      wait_phase(stream_phase);
+      read_stream_tags.delete();
+      read_stream_on = 1;
+      fork
+        read_stream();
+      join_none
+      wait_cycles(64);
+
+      // Host reset under the stream
+      wait_phase(reset_phase);
+      release_edges = 0;
+      release_ready_edge = -1;
+      release_watch = 1;
+      set_reset_pins(0, 1, 0);
+      wait_host_edges(32);
+      release_reset_pins(0, 1, 0);
+
+      // Rank 1 only, so that the write keeps the engine away from the open rows
+      a = random_address();
+      a.rank = 1;
+      host_write(random32() & 1, a, random_partial(), random_line());
+      while (release_ready_edge < 0 && release_edges < RELEASE_EDGES_WATCHED) @(negedge clk_dfi);
+      release_watch = 0;
+      read_stream_on = 0;
+      wait_cycles(16);
+
+      granted = 0;
+      foreach (read_stream_tags[i]) if (granted_tag.exists(read_stream_tags[i])) granted++;
+      $display("[%0d] %s: stream phase %0d, reset phase %0d, %0d of %0d offered RDs granted, host_req_ready first sampled 1 at clk_host edge %0d",
+               cycle, what, stream_phase, reset_phase, granted, read_stream_tags.size(), release_ready_edge);
+      if (release_ready_edge < 0)
+        fail($sformatf("%s: host_req_ready not sampled 1 by clk_host edge %0d after the release", what,
+                       release_edges));
+      else if (release_ready_edge != 7 && release_ready_edge != 8)
+        fail($sformatf("%s: host_req_ready first sampled 1 at clk_host edge %0d after the release, expected 7 or 8",
+                       what, release_ready_edge));
+
+      wait_ready(what);
+      drain();
+      settle_uncertain();
+      check_dram(what);
+    end
+    offer_mode = OFFERS_NONE;
+    check_status_clean("host_reset_reads");
+  endtask
+
   // Runs that reset the block in mid-traffic, where lost writes never get a WR
   function automatic bit reset_run();
-    return test_name == "resets" || test_name == "host_reset_ready" || (test_name.len() >= 16 && test_name.substr(0, 15) == "host_reset_scrub");
+    return test_name == "resets" || test_name == "host_reset_ready" || test_name == "host_reset_reads" ||
+           (test_name.len() >= 16 && test_name.substr(0, 15) == "host_reset_scrub");
   endfunction
 
   // RESIDENCY CHECK
@@ -3520,6 +3656,7 @@ module salatiga_rse_tb;
       "resets": test_resets();
       "bank_rows": test_bank_rows();
       "host_reset_ready": test_host_reset_ready();
+      "host_reset_reads": test_host_reset_reads();
       "scrub_reserve": test_scrub_reserve();
       "patrol_residency": test_patrol_residency();
       "patrol_skip": test_patrol_skip();
@@ -3576,6 +3713,9 @@ module salatiga_rse_tb;
     host_ready_last = 0;
     host_pin_at_edge = 0;
     host_reset_edges = 0;
+    release_watch = 0;
+    release_edges = 0;
+    release_ready_edge = -1;
     host_hit_valid_last = 0;
     reg_ack_last = 0;
     reg_rdata_last = 0;
