@@ -39,8 +39,8 @@ early: $(BUILD)/4_place.def
 layout-check: $(BUILD)/final.def $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing -j $(SIGNOFF_JOBS) --out build/signoff/layout
 
-# Router markers and negative slack of the routed flow, unless signoff/pending lists them
-check-route: $(BUILD)/final.def
+# Router markers, negative slack, limits and the clock-pin slew at TT of the routed flow, unless signoff/pending lists them
+check-route: $(BUILD)/final.def $(BUILD)/final_clock_pin_slew.txt
 	python3 scripts/check_route.py $(BUILD)
 
 check-floorplan: $(BUILD)/4_place.odb

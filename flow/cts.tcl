@@ -126,10 +126,13 @@ set_cts_config -skip_nets [list [get_full_name $root_net]]
 # may be sized and copied, so that each gate drives its registers through one level of buffers.
 # Routed, the trees came out about 33 ps later than the estimate that built them, so every level
 # above the registers' own nets gets the wider spacing of the non-default rule, to keep coupling off.
+# A leaf cluster spans at most 40 um. The 40 registers of a command-queue entry lie up to 47 um
+# apart, and one buffer for all of them gave 61 ps of clock-pin slew at TT once routed (run r47),
+# since the leaf wire, which sets that slew, is no faster at TT than at SS.
 unset_dont_use [get_lib_cells {*/ICGx2_* */ICGx3_* */ICGx4_* */ICGx5_*}]
 set tree_buffers {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 40 -max_slew 70 -apply_ndr full -clone_clock_gates \
+clock_tree_synthesis -max_skew 40 -max_slew 70 -sink_clustering_max_diameter 40 -apply_ndr full -clone_clock_gates \
     -buf_list [lmap cell $tree_buffers { string cat $cell _ASAP7_75t_SL }]
 
 # CLOCK BALANCE

@@ -87,6 +87,16 @@ $(BUILD)/final.def: $(BUILD)/final.inputs
 	$(STAGE_ENV) PORT_REFERENCES=$(abspath $(BUILD)/7_eco_references.txt) $(PNR) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 	for corner in SS FF; do cp $(BUILD)/7_eco.spef $(BUILD)/final_$$corner.spef; done
 
+# CLOCK-PIN SLEW AT TT
+# The specification's limit on the slew at register clock pins holds at the typical corner, which
+# the stages do not time. The check reads the final layout with the typical libraries.
+CLOCK_PIN_SLEW_LIMIT := 60
+
+$(BUILD)/final_clock_pin_slew.txt: $(BUILD)/final.def scripts/clock_pin_slew.tcl scripts/read_layout.tcl $(SDC_ALL)
+	DEF=$(abspath $<) SPEF=$(abspath $(BUILD)/final_SS.spef) SDC=$(abspath $(SDC_FUNC)) OUT=$(abspath $@) \
+	    LIMIT_PS=$(CLOCK_PIN_SLEW_LIMIT) $(PNR) scripts/clock_pin_slew.tcl > $(BUILD)/clock_pin_slew.log 2>&1 \
+	    || (tail -20 $(BUILD)/clock_pin_slew.log; exit 1)
+
 # EXTRACTION
 $(BUILD)/6_route.def: $(BUILD)/6_route.odb
 $(BUILD)/7_eco.def: $(BUILD)/7_eco.odb

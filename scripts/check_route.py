@@ -62,6 +62,22 @@ for name in ("final_limits.txt", "final_shift_limits.txt", "final_open_limits.tx
     if over and "flow_limits" not in listed:
         failures.append(f"{len(over)} pins over their limits in {name}, first {over[0]}")
 
+# Clock-pin slew at TT
+path = build / "final_clock_pin_slew.txt"
+if not path.exists():
+    sys.exit(f"check_route: {path} is missing")
+rows = path.read_text().splitlines()
+summary = re.fullmatch(r"clock_pin_slew corner TT limit_ps ([\d.]+) pins (\d+) worst_ps ([\d.]+) over (\d+)",
+                       rows[0] if rows else "")
+if not summary:
+    sys.exit(f"check_route: {path} has no summary line")
+limit, pins, worst, over = float(summary[1]), int(summary[2]), float(summary[3]), int(summary[4])
+if pins == 0:
+    sys.exit(f"check_route: {path} counts no clock pins")
+print(f"clock-pin slew at TT: worst {worst:.1f} ps over {pins} pins, {over} over {limit:.1f} ps")
+if over and "flow_clock_pin_slew" not in listed:
+    failures.append(f"{over} clock pins over {limit:.1f} ps at TT, worst {worst:.1f} ps")
+
 for failure in failures:
     print(f"check_route FAIL: {failure}")
 if failures:

@@ -54,10 +54,11 @@ check-bad-inputs: $(BUILD)/4_place.def
 	    echo "check_floorplan passed a macro off its tracks"; exit 1; fi
 	grep -q '^FAIL .*macros off the tracks' $(CHECK_DIR)/bad_floorplan.log
 	@if python3 scripts/check_route.py tests/cases/route_markers > $(CHECK_DIR)/bad_route.log 2>&1; then \
-	    echo "check_route passed a router marker, negative slack and slews over the limit"; exit 1; fi
+	    echo "check_route passed a router marker, negative slack, slews over the limit and clock-pin slews over 60 ps"; exit 1; fi
 	grep -q 'check_route FAIL: 1 router DRC markers' $(CHECK_DIR)/bad_route.log
 	grep -q 'check_route FAIL: clk_dfi setup slack -12.5 ps' $(CHECK_DIR)/bad_route.log
 	grep -q 'check_route FAIL: 11 pins over their limits in final_open_limits.txt' $(CHECK_DIR)/bad_route.log
+	grep -q 'check_route FAIL: 14 clock pins over 60.0 ps at TT, worst 61.0 ps' $(CHECK_DIR)/bad_route.log
 	python3 tests/cases/drop_supply_layer.py views/$(DESIGN).lef $(CHECK_DIR)/no_m8.lef
 	@if LEF=$(abspath $(CHECK_DIR)/no_m8.lef) DEF=$(abspath $(BUILD)/4_place.def) \
 	    openroad -no_splash -exit scripts/check_abstract.tcl > $(CHECK_DIR)/bad_abstract.log 2>&1; then \

@@ -1,7 +1,7 @@
 # LIBRARIES AND LAYOUT
-# The macros have a typical view only, so both corners read the same one; the constraints derate it.
+# The macros have a typical view only, so every corner reads the same one; the constraints derate it.
 proc read_layout {def_file corner} {
-    if {$corner ni {SS FF}} { error "corner $corner is not SS or FF" }
+    if {$corner ni {SS TT FF}} { error "corner $corner is not SS, TT or FF" }
     if {![file readable $def_file]} { error "cannot read $def_file" }
     set platform_dir $::env(FLOW_HOME)/platforms/asap7
     set macros {fakeregfile_64x64 fakeram7_256x32 fakeram_256x64}
