@@ -172,12 +172,14 @@ module rse_cmd_queue
 
     assign entry[i] = stored;
 
-    // order and bank relations, written with the entry
+    // order and bank relations, written with the later entry of each pair
+    // Only pairs with i < j are stored. They are read only while both entries are valid, and then
+    // the later entry of the pair wrote them, so [j][i] is the inverse order and the same bank.
     for (genvar j = 0; j < ENTRIES; j++) begin : g_pair
       if (i == j) begin : g_self
         assign older[i][j] = 1'b0;
         assign same_bank[i][j] = 1'b0;
-      end else begin : g_other
+      end else if (i < j) begin : g_stored
         always_ff @(posedge clk_dfi) begin
           if (write_slot[i]) begin
             older[i][j] <= valid[j];
@@ -187,6 +189,9 @@ module rse_cmd_queue
             same_bank[i][j] <= {entry[i].rank, entry[i].bank} == arrive_bank_index;
           end
         end
+      end else begin : g_mirror
+        assign older[i][j] = ~older[j][i];
+        assign same_bank[i][j] = same_bank[j][i];
       end
     end
   end
@@ -398,19 +403,32 @@ module rse_cmd_queue
   logic [ENTRIES-1:0] chosen;
   cmd_t [ENTRIES-1:0] entry_cmd;
 
+  // The spacing check reads the command, rank and bank of the last grant
+  logic previous_valid;
+  cmd_t previous_cmd;
+  logic previous_rank;
+  logic [4:0] previous_bank;
+
   always_ff @(posedge clk_dfi) begin
     if (rst_dfi) begin
-      grant_previous.valid <= 1'b0;
+      previous_valid <= 1'b0;
     end else begin
-      grant_previous.valid <= grant.valid;
+      previous_valid <= grant.valid;
     end
   end
 
   always_ff @(posedge clk_dfi) begin
-    grant_previous.cmd <= grant.cmd;
-    grant_previous.source <= grant.source;
-    grant_previous.slot <= grant.slot;
-    grant_previous.request <= grant.request;
+    previous_cmd <= grant.cmd;
+    previous_rank <= grant.request.rank;
+    previous_bank <= grant.request.bank;
+  end
+
+  always_comb begin
+    grant_previous = '0;
+    grant_previous.valid = previous_valid;
+    grant_previous.cmd = previous_cmd;
+    grant_previous.request.rank = previous_rank;
+    grant_previous.request.bank = previous_bank;
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_candidate

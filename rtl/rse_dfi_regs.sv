@@ -139,17 +139,28 @@ module rse_dfi_regs
       .gclk(register_clk)
     );
 
-    logic [31:0] stored;
+    logic [31:0] written;
 
-    always_ff @(posedge register_clk) begin
-      if (rst_dfi) begin
-        stored <= REGISTER_RESET[i];
-      end else begin
-        stored <= clamp_bytes(wdata_xq, REGISTER_CLAMP[i]) & REGISTER_BITS[i];
+    assign written = clamp_bytes(wdata_xq, REGISTER_CLAMP[i]) & REGISTER_BITS[i];
+
+    // Bits that are 0 at reset and never written have no flop
+    for (genvar b = 0; b < 32; b++) begin : g_bit
+      if (REGISTER_BITS[i][b] | REGISTER_RESET[i][b]) begin : g_stored
+        logic stored;
+
+        always_ff @(posedge register_clk) begin
+          if (rst_dfi) begin
+            stored <= REGISTER_RESET[i][b];
+          end else begin
+            stored <= written[b];
+          end
+        end
+
+        assign value[i][b] = stored;
+      end else begin : g_unused
+        assign value[i][b] = 1'b0;
       end
     end
-
-    assign value[i] = stored;
   end
 
   assign timing.trcd = value[0][5:0];

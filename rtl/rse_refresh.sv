@@ -214,25 +214,37 @@ module rse_refresh
   assign prefer_rank1 = candidate_urgent[1] & (~candidate_urgent[0] | elder);
   assign pick_rank = candidate[1] & (~candidate[0] | prefer_rank1);
 
+  // REQUEST
+  logic request_valid;
+  cmd_t request_cmd;
+  logic request_urgent;
+  logic request_rank;
+  logic [1:0] request_index;
+
   always_ff @(posedge clk_dfi) begin
     if (rst_dfi) begin
-      request.valid <= 1'b0;
+      request_valid <= 1'b0;
     end else begin
-      request.valid <= |candidate;
+      request_valid <= |candidate;
     end
   end
 
   always_ff @(posedge clk_dfi) begin
-    request.cmd <= candidate_cmd[pick_rank];
-    request.source <= SOURCE_REFRESH;
-    request.slot <= '0;
-    request.request.kind <= LREQ_RMW_RD;
-    request.request.urgent <= candidate_urgent[pick_rank];
-    request.request.rank <= pick_rank;
-    request.request.bank <= {3'b000, index[pick_rank]};
-    request.request.row <= '0;
-    request.request.col <= '0;
-    request.request.entry <= '0;
+    request_cmd <= candidate_cmd[pick_rank];
+    request_urgent <= candidate_urgent[pick_rank];
+    request_rank <= pick_rank;
+    request_index <= index[pick_rank];
+  end
+
+  always_comb begin
+    request = '0;
+    request.valid = request_valid;
+    request.cmd = request_cmd;
+    request.source = SOURCE_REFRESH;
+    request.request.kind = LREQ_RMW_RD;
+    request.request.urgent = request_urgent;
+    request.request.rank = request_rank;
+    request.request.bank = {3'b000, request_index};
   end
 
 endmodule
