@@ -145,6 +145,45 @@ filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLER
 global_connect
 check_placement
 
+# ROUTER MARKERS
+# The router can end its rounds with a marker that no round clears, such as a V5 cut spacing over
+# the sc1 mask SRAM in run r48. The nets that the markers name are ripped up and routed again, up to
+# three times. eco_drc.rpt ends as the last report, and the first stays as eco_drc_0.rpt.
+proc marker_nets {report} {
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1 }
+        }
+    }
+    close $file
+    return [dict keys $nets]
+}
+
+set report $::env(RESULTS_DIR)/eco_drc.rpt
+file copy -force $report $::env(RESULTS_DIR)/eco_drc_0.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    set names [marker_nets $report]
+    if {![llength $names]} break
+    puts "ECO: round $round routes [llength $names] nets with router markers again: $names"
+    remove_fillers
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "router marker on $name, which is not a net of the block" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    set report $::env(RESULTS_DIR)/eco_drc_$round.rpt
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+    global_connect
+    check_placement
+}
+if {$report ne "$::env(RESULTS_DIR)/eco_drc.rpt"} { file copy -force $report $::env(RESULTS_DIR)/eco_drc.rpt }
+
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_clock_slack $::env(RESULTS_DIR)/eco_shift_slack.txt
