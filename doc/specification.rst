@@ -851,9 +851,9 @@ The bench measures the rate with the sustained workload: the host port always
 holds a partial write to a new random line, the subchannel alternates from one
 write to the next, and the PHY returns read data 1 to 6 clk_dfi cycles after
 ``rddata_en`` rises. With the bank admission rule at its reset value of 1 (see
-`Residency and occupancy`_), it gives 10.6 to 11.9 clk_host cycles per
-partial write at 12 entries (workload seeds 1 to 5) and 11.1 to 12.3 at 64
-(seeds 1 to 3), run record r45. The figure holds for this traffic only. The rule holds the buffer to the lines that fit one
+`Residency and occupancy`_), it gives 10.61 to 12.24 clk_host cycles per
+partial write at 12 entries (workload seeds 1 to 5) and 11.25 to 12.14 at 64
+(seeds 1 to 3), run r48. The figure holds for this traffic only. The rule holds the buffer to the lines that fit one
 row per bank, about ten for random addresses at either size, and the round
 trip of those lines sets the rate. With the rule off (bank rows 0) the
 schedule gives 7.71 to 7.88 at 12 entries and 4.90 to 4.97 at 64 (run r20).
@@ -937,7 +937,7 @@ The data-bus term grows with the lines ahead of a line on the bus, not only in
 its bank. At 12 entries at most ten host lines are held, and every run of the
 bench stays within the sum. At 64 entries lines that share one row per bank
 pass the bank rule, and the rate limit then lets about 50 lines in: the
-full-write run at 64 entries waits up to 308.5 cycles (run r45). The bound of
+full-write run at 64 entries waits up to 308.5 cycles (run r48). The bound of
 this section therefore covers the 12 entries of this block for any addresses,
 and 64 entries only for traffic that the bank rule keeps to about ten lines,
 such as the random lines of the sustained workload. A bound at 64 entries for
@@ -985,21 +985,21 @@ Measured
 
 Every host write of every run except refresh and resets is checked against
 256, and every accepted write is checked against the bank rows limit
-(testbench, every write and bank rows). Run record r45, RTL of commit
-9b6635a:
+(testbench, every write and bank rows). Run r48, on the RTL of commit
+43e5012:
 
 =================================  ============  ===================  =============
 run                                bank rows     cycles per partial   longest
                                                  write                residency
 =================================  ============  ===================  =============
-workload seeds 1 to 5, 12 entries  1             10.59 to 11.87       149 to 187
-workload seeds 1 to 3, 64 entries  1             11.08 to 12.24       171 to 175
+workload seeds 1 to 5, 12 entries  1             10.61 to 12.24       154 to 195.5
+workload seeds 1 to 3, 64 entries  1             11.25 to 12.14       183.5 to 187
 RMW errors seeds 3 and 13          1                                  166, 132
 scrub seed 4                       1                                  121
 bank rows seeds 14 and 15          1                                  158, 146
-bank rows seeds 14 and 15          2                                  248, 217
-bank rows seeds 14 and 15          3                                  315, 292
-bank rows seeds 14 and 15          0                                  276, 328
+bank rows seeds 14 and 15          2                                  246, 245
+bank rows seeds 14 and 15          3                                  308, 264
+bank rows seeds 14 and 15          0                                  270, 294
 full writes seed 6, 64 entries     1                                  308.5
 =================================  ============  ===================  =============
 
