@@ -9,7 +9,7 @@ the chip grid's M8 and M9 straps drawn over it. These notes give what the chip
 needs to place, clock, reset, time, power and test it. Port protocols are in
 *Salatiga-RSE: the interface*.
 
-The current layout is that of run r47. It holds the RTL with the eight
+The current layout is that of run r48. It holds the RTL with the ten
 changes made after the freeze. Refresh yields the rank to queued engine requests, and
 the drain picks the oldest entry, forms rank batches and holds a line's bank
 against lines to other rows of it (run r20). The marks table forwards an
@@ -29,10 +29,12 @@ prepared, the urgent hold ends with its REF, and ``host_req_ready`` is 0 from
 edge 4 of a host reset. The wait of a scrub claim is bounded and an unclaimed
 request is withdrawn when the patrol is switched off (design review row C25).
 The merge hold is dropped while the host port is shut, and a refresh waits
-briefly for the bank indices of the merge buffer's lines (run r45). Run r47
-laid the block out from synthesis inside the same outline with the flow of
-the layouts before it, and ran the whole sign-off on it. Figures marked r47
-come from that run (*Runs*, record r47). The views in ``views/`` are built
+briefly for the bank indices of the merge buffer's lines (run r45). After a
+host reset ``host_req_ready`` returns at the same edge whatever the host
+reads, and 616 registers that the schedule does not need are gone (run r48).
+Run r48 laid the block out from synthesis inside the same outline, with leaf
+clusters of the clock trees of at most 40 um, and ran the whole sign-off on
+it. Figures marked r48 come from that run (*Runs*, record r48). The views in ``views/`` are built
 from the same layout.
 
 Pins
@@ -67,30 +69,30 @@ must stay one group at the chip level, with no clock groups or false paths
 among them.
 
 Insertion is the largest arrival at register clock pins from the ``clk_dfi``
-pin, in the functional mode (r47, project clock report).
+pin, in the functional mode (r48, project clock report).
 
 ==========  ========  =========================  ==========================  =========
 clock       period    insertion at SS            insertion at FF             limit
 ==========  ========  =========================  ==========================  =========
-clk_dfi     909 ps    342.9 ps                   212.4 ps                    380 ps
-clk_host    1818 ps   334.3 ps, SRAMs 348.6 ps   212.9 ps, SRAMs 224.1 ps    450 ps
-clk_reg     3636 ps   337.8 ps                   198.2 ps                    450 ps
+clk_dfi     909 ps    341.3 ps                   203.7 ps                    380 ps
+clk_host    1818 ps   325.9 ps, SRAMs 340.6 ps   205.4 ps, SRAMs 215.0 ps    450 ps
+clk_reg     3636 ps   331.3 ps                   193.0 ps                    450 ps
 scan_clk    10 ns     shift mode only
 ==========  ========  =========================  ==========================  =========
 
-Skew inside a domain, SRAM clock pins included, is at most 44.2 ps at SS
-(clk_host) and 36.3 ps at FF (r47). The SRAM figures rest on the SRAMs' typical-only
+Skew inside a domain, SRAM clock pins included, is at most 34.1 ps at SS
+(clk_host) and 24.3 ps at FF (r48). The slew at every register clock pin is
+at most 48.8 ps at TT (r48). The SRAM figures rest on the SRAMs' typical-only
 views. The Liberty views include these
 insertions in their arcs, and the chip's tree must allow for them.
 
 A timed simulation of the divided edges on the extracted layout, with each
-reset pin asserted in turn, passed at SS and FF on the layout of run r46,
-which differs from r47 only in the refresh's 512-cycle window and in its
-tree. It watched 85 clock pins, all 40 SRAM clock pins among them, beside the
-earliest and latest flops of each tree, and found every watched clk_host edge
-within +3.0 to +47.1 ps of its root edge at SS and +4.0 to +41.2 ps at FF, and
-at most 23.3 ps (SS) and 22.7 ps (FF) of skew at a crossing pair
-(``runs/r46_edge_sim.txt``). It was not run on r47.
+reset pin asserted in turn, passed at SS and FF on the layout of run r48. It
+watched 82 clock pins, all 40 SRAM clock pins among them, beside the earliest
+and latest flops of each tree, and found every watched clk_host edge within
+-16.5 to +15.0 ps of its root edge at SS and -3.8 to +19.4 ps at FF, and at
+most 22.7 ps (SS) and 11.2 ps (FF) of skew at a crossing pair
+(``runs/r48_edge_sim.txt``). Every other register clock pin is left out.
 
 The phase outputs tell logic outside which clk_dfi edges are divided edges.
 Both are registered clk_dfi outputs with a budget of 450 ps.
@@ -108,13 +110,13 @@ chip launches host port inputs on the clk_dfi edges that end a ``phase_host``
 cycle and register port inputs on those that end a ``phase_reg`` cycle, and
 captures the outputs on the same edges. In the Liberty views the two outputs
 follow ``clk_dfi`` by these delays, at the smallest slew and load of their
-tables (r47):
+tables (r48):
 
 ==============  ====================  ====================
 output          SS                    FF
 ==============  ====================  ====================
-``phase_host``  487.34 to 502.58 ps   283.00 to 284.40 ps
-``phase_reg``   442.98 to 449.46 ps   253.23 to 253.93 ps
+``phase_host``  465.19 to 469.79 ps   257.03 to 258.78 ps
+``phase_reg``   444.86 to 451.15 ps   253.63 to 254.55 ps
 ==============  ====================  ====================
 
 Crossings inside the block
@@ -139,9 +141,9 @@ clk_host, clk_reg   launch only in phase_reg_host   2, start    1, start
                     cycles
 ==================  ==============================  ==========  ==========
 
-The worst slack in the report is +285.5 ps setup (clk_dfi to clk_host) and
-+28.4 ps hold (clk_host to clk_dfi) at SS, and +561.8 ps setup (clk_dfi to
-clk_host) and +17.0 ps hold (clk_host to clk_dfi) at FF (r47). No synchronizer
+The worst slack in the report is +282.0 ps setup (clk_dfi to clk_reg) and
++43.8 ps hold (clk_host to clk_dfi) at SS, and +554.9 ps setup (clk_dfi to
+clk_reg) and +22.4 ps hold (clk_host to clk_dfi) at FF (r48). No synchronizer
 sits among the three clocks, so the chip's crossing check should treat them as
 one synchronous group and look only at the three reset pins.
 
@@ -211,7 +213,7 @@ other ports, shift mode        all     scan_clk  0 to 4.0 ns        0 to 4.0 ns
 =============================  ======  ========  =================  =================
 
 ``test_mode`` is held by case analysis in both modes and carries no budget.
-The sign-off run r47 timed every port against these budgets at SS, TT and
+The sign-off run r48 timed every port against these budgets at SS, TT and
 FF, and its slack and constrained groups pass.
 
 Power
@@ -226,13 +228,13 @@ rails on M1 and M2 and straps on M5 to M7.
 ==============================  ==================================  ======
 figure                          value                               run
 ==============================  ==================================  ======
-power, sustained workload, TT   116.5 mW                            r47
-supply current at 0.7 V         about 166 mA per rail               r47
-static IR drop, VDD             1.75% (12.2 mV), limit 3%           r47
-static IR drop, VSS             1.77% (12.4 mV), limit 3%           r47
+power, sustained workload, TT   115.8 mW                            r48
+supply current at 0.7 V         about 165 mA per rail               r48
+static IR drop, VDD             1.74% (12.2 mV), limit 3%           r48
+static IR drop, VSS             1.76% (12.3 mV), limit 3%           r48
 ==============================  ==================================  ======
 
-The figures come from the sign-off command's power and IR groups on the r47
+The figures come from the sign-off command's power and IR groups on the r48
 layout. Their activity is the sustained workload at seed 1 on the
 routed netlist. The worst drop of both rails lies at the data7 SRAM of sc0,
 at (254.1, 50.9) um.
@@ -286,13 +288,13 @@ Scan
 ====
 
 Full scan has 16 chains, each inside one clock domain. Chain *i* runs from
-``scan_in[i]`` to ``scan_out[i]`` (r47):
+``scan_in[i]`` to ``scan_out[i]`` (r48):
 
 ==========  =========  ===============
 chains      domain     flops per chain
 ==========  =========  ===============
 0 to 4      clk_host   1,642 or 1,643
-5 to 14     clk_dfi    1,636 or 1,637
+5 to 14     clk_dfi    1,574 or 1,575
 15          clk_reg    140
 ==========  =========  ===============
 
@@ -308,19 +310,20 @@ clock glitch. In shift every flop runs on ``scan_clk`` at up to 100 MHz, the
 synchronized resets are held inactive and the SRAM enables are held low. To
 leave, ``scan_en`` goes to 0 first and ``test_mode`` last. The constraints have
 no capture mode, so capture pulses are not timed by the views. The worst shift
-hold is +5.0 ps at FF in the flow (r47), which adds 3 ps of hold uncertainty
-of its own, and +25.0 ps at SS and +7.3 ps at FF (input ``host_req_data[50]``)
-in the sign-off run r47. The flow's 20 worst hold ends of each mode at FF were
-last compared with the sign-off command's on layout r42 (*Runs*, record r43),
-where no end read better in the flow; that comparison was not run on r47.
+hold is +4.9 ps at FF in the flow (r48), which adds 3 ps of hold uncertainty
+of its own, and +25.0 ps at SS and +6.8 ps at FF (input ``host_req_data[117]``)
+in the sign-off run r48. The flow's 20 worst hold ends of each mode at FF
+agree with the sign-off command's on layout r48 within 3.01 ps, the flow's
+own uncertainty, and no end reads better in the flow
+(``runs/r48_hold_compare.txt``).
 
 Open items
 ==========
 
 * Partial-write throughput is 11.316 clk_host cycles per partial write against
-  the goal of 4.0 at the 12 merge entries of this block (run r47), 10.61 to
-  12.24 over workload seeds 1 to 5 (run r45) and 11.25 to 12.14 over seeds 1
-  to 3 at 64 entries (run r47). The bank admission rule at its reset value of
+  the goal of 4.0 at the 12 merge entries of this block (run r48), 10.61 to
+  12.24 over workload seeds 1 to 5 and 11.25 to 12.14 over seeds 1 to 3 at 64
+  entries (run r48). The bank admission rule at its reset value of
   1 holds the buffer to about ten lines for random addresses, and their round
   trip sets the rate. With ``MERGE_CTRL`` bank rows at 0 the schedule gives
   7.77 at 12 entries and 4.90 at 64 (run r20), but residency is then
@@ -333,12 +336,12 @@ Open items
   entry's WR and then for its own read and WR. The residency bound counts one
   other row ahead of a line, not an earlier entry of the same line, and one
   run of steady writes to one bank index took 263.5 clk_host cycles (test
-  ``one_index``, seed 20, run r45).
+  ``one_index``, seed 20, runs r45 and r48).
 * At 64 entries the full-write run of ``make bench64`` fails the residency
   check: its lines share one row per bank, so the bank rule does not act, the
   rate limit lets about 50 lines in, and writes wait up to 308.5 clk_host
   cycles. The sustained workload at 64 entries keeps every write under 256.
-* Seven mutants of the sign-off command's draw survive, each with its reason in
+* Six mutants of the sign-off command's draw survive, each with its reason in
   *Salatiga-RSE: specification*, section *Mutants*.
 * Power and IR drop, and every timing figure at an SRAM pin, are estimates
   until the SRAMs get views at SS and FF.
@@ -348,9 +351,6 @@ Open items
   settings than at the reset value.
 * The DRC deck of the sign-off command checked 367 of the die's 378 windows in
   30 runs on an earlier layout with no violation (runs r39 and r40). On this
-  layout the release run checked 76 windows with no violation (run r47), and
+  layout the release run checked 76 windows with no violation (run r48), and
   the further seeds were not run. Markers in the rules that stock blocks also
   break are not judged.
-* Utilization of the fixed outline is 68.8% at placement and 72.3% after
-  routing, above the floorplan check's 66 ± 2% and the 66% it was sized for
-  (run r47).

@@ -1234,16 +1234,18 @@ r45) the control draw held one more survivor: the RD timer of one bank (bank
 bank's PRE for tRTP after RDs to other banks. Test ``pre_other_rd`` of
 ``make bench-ports`` catches it with a PRE offered three slots after a RD to
 another bank, which the offer monitor's must-grant check then sees refused.
-The draw of the released RTL (run r47) does not hold that mutant.
+The draws since run r47 do not hold that mutant.
 
-Seven survive and stay listed here until a test catches them:
+The draws up to run r47 also held the write-1-to-clear of the missing-data
+bits stuck off, which survived because no input within the interface's rules
+sets those bits. A WR is granted only when its line will be in its slot at
+the send decision, at every ``t_wrlat`` of the range, and a host reset keeps
+the lines of granted WRs (see `Gearbox`_). Only a write of ``t_wrlat`` while
+the engine is busy, which the interface rules out, can set them. The draw of
+the RTL as it stands (run r48) does not hold that mutant.
 
-* the write-1-to-clear of the missing-data bits, which no input within the
-  interface's rules can set. A WR is granted only when its line will be in its
-  slot at the send decision, at every ``t_wrlat`` of the range, and a host
-  reset keeps the lines of granted WRs (see `Gearbox`_). Only a write of
-  ``t_wrlat`` while the engine is busy, which the interface rules out, can set
-  them;
+Six survive that draw and stay listed here until a test catches them:
+
 * the clk_dfi-to-clk_reg launch enable moved by one cycle, which makes the
   launch change on a clk_reg edge. Nothing differs at the ports in zero-delay
   simulation, not even the register latency. The crossing checks of

@@ -536,3 +536,14 @@ adjusted capacity; area is standard-cell area in um2.
      - 91,089 (sign-off count)
      - 17,546
      - `r47 layout <r47_layout.rst>`_, `r47 candidate <r47_release_candidate.rst>`_, `r47 excerpt <r47_signoff.txt>`_
+   * - r48
+     - 5c5b4d8
+     - release 1.5 (RTL of 43e5012, flow of 34e2442): host-reset idle mend, 616 registers taken out, leaf clusters of 40 um, TT clock-pin slew check, marker reroute in the ECO stage; layout from synthesis in a clean clone, views committed, whole recorded sign-off run (SIGNOFF OPEN on the partial-write interval); bench figures of the RTL
+     - +67.8
+     - 0
+     - +6.8 (shift, FF, input host_req_data[117])
+     - 7 (listed)
+     - 0 (76 of 378 windows)
+     - 88,968 (sign-off count)
+     - 17,134
+     - `r48 layout <r48_layout.rst>`_, `release 1.5 <release_1.5.rst>`_, `r48 excerpt <r48_signoff.txt>`_
