@@ -57,13 +57,13 @@ of 66 ± 2%. Three groups of the register inventory of run r34 were taken out:
 * Timing-register bits that are 0 at reset and never written have no flop
   (52).
 
-On the sign-off bench and the port runs every figure of the 12-entry and
-64-entry runs equals that of r47 and run r45 (partial-write intervals 11.316,
+The bench figures that r47 and run r45 give for the RTL before the change
+are unchanged (partial-write intervals 11.316,
 12.237, 11.533, 10.809 and 10.608 at workload seeds 1 to 5, 11.557, 11.248
 and 12.141 at 64 entries, full-write figure 6.040, ``one_index`` seed 20 at
-263.5). A synthesis of r47's RTL without the register keep policy, read for
-comparison and not used, removed or merged 523 registers and placed at
-67.8%.
+263.5). A synthesis of the RTL before this change without the register keep
+policy, made for comparison and not used, removed or merged 523 registers and
+placed at 67.8%.
 
 Clock-pin slew at TT
 --------------------
