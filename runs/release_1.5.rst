@@ -113,7 +113,9 @@ Other figures of r48: gate-level runs 24 of 24 from all four power-up states.
 Equivalence of the routed netlist with the synthesized one on every output,
 register and macro input, and of the routed netlist with the RTL, where 159
 of 75,608 compare points rest on random cycles. DRC on 76 of the 378
-windows, with no violation; further seeds were not run on this layout.
+windows in the release run, and on 285 with seeds 1 to 7 of the DRC group
+run alone (``signoff run ... --only drc --seed N``, each in a folder of its
+own), with no violation (``r48_drc_map.txt``).
 ``runs/signoff.csv`` holds the figures that the command recorded.
 
 Views

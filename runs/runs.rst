@@ -543,7 +543,7 @@ adjusted capacity; area is standard-cell area in um2.
      - 0
      - +6.8 (shift, FF, input host_req_data[117])
      - 7 (listed)
-     - 0 (76 of 378 windows)
+     - 0 (285 of 378 windows, release run and seeds 1 to 7)
      - 88,968 (sign-off count)
      - 17,134
-     - `r48 layout <r48_layout.rst>`_, `release 1.5 <release_1.5.rst>`_, `r48 excerpt <r48_signoff.txt>`_
+     - `r48 layout <r48_layout.rst>`_, `release 1.5 <release_1.5.rst>`_, `r48 excerpt <r48_signoff.txt>`_, `r48 DRC map <r48_drc_map.txt>`_

@@ -88,11 +88,13 @@ commit 43e5012 (the same RTL, testbench and check scripts) in a second clean
 clone, with the listed misses below. The timed simulation of the divided
 clock edges across every reset passed at SS and FF with all 40 SRAM clock
 pins watched ([runs/r48_edge_sim.txt](runs/r48_edge_sim.txt)), and the flow's
-hold ends agree with sign-off's within its 3 ps of hold uncertainty, none
-reading better ([runs/r48_hold_compare.txt](runs/r48_hold_compare.txt)). DRC:
-the release run checked 76 of the 378 windows with no violation; further
-seeds were not run on this layout, and rules that stock blocks also break are
-not judged.
+20 worst hold ends of each mode read 2.99 to 3.01 ps below sign-off's, the
+flow's own 3 ps of hold uncertainty, with none reading better
+([runs/r48_hold_compare.txt](runs/r48_hold_compare.txt)). DRC: the release
+run and seven further seeds of the command's DRC group checked 285 of the 378
+windows with no violation ([runs/r48_drc_map.txt](runs/r48_drc_map.txt)); the
+other 93 were not drawn, and rules that stock blocks also break are not
+judged.
 
 Open, each with its figure and cause in `signoff/pending` unless noted:
 
@@ -168,7 +170,7 @@ SRAMs' typical-only views and are estimates.
 | host reset | ready at clk_host edge 7 or 8 after the release | edge 7 or 8 in every round of `host_reset_ready` and `host_reset_reads`, the latter under offered RDs every four cycles | r48 |
 | timing register ranges | interface ranges | every range-limit run passes, t_wrlat 3, 12, 13 and 34 included | r48 |
 | static IR drop | 3% per rail | VDD 1.74% (12.2 mV), VSS 1.76% (12.3 mV) at 115.8 mW | r48 |
-| DRC, LVS | clean | clean as the sign-off command runs them, DRC on 76 of 378 windows by the release run, LVS traced on the whole GDS | r48 |
+| DRC, LVS | clean | clean as the sign-off command runs them, DRC on 285 of 378 windows by the release run and seven further seeds, LVS traced on the whole GDS | r48 |
 | router | no marker | none after three reroutes of one net in the ECO stage; global route ends with 7 edges one track over the adjusted capacity (listed) | r48 |
 | coverage, mutants | 90%, bars of the command | 98.7% lines, 97.7% branches; mutants 90.0% and 85.0% | r48 |
 | equivalence, scan flush | proved, every chain | routed netlist proved against the synthesized one by the command and against the RTL by the project's equivalence check; 159 of 75,608 of the command's RTL compare points rest on random cycles; 16 chains flushed; the merge buffer proved equal to its release 1.2 copy with the later changes carried into the copy | r48 |
